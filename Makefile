@@ -22,6 +22,7 @@ bench:
 	signoff run signoff/fec_port.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/fec_port.bench
 
 include flow/flow.mk
+include flow/checks.mk
 
 # The sign-off command's mutant draw, on the top's bench
 MUTANT_JOBS ?= 10
@@ -34,7 +35,7 @@ checks:
 	$(MAKE) -C tests/xcheck
 
 # Constraints and taps of both levels before routing
-early: $(PORT_DIR)/4_place.odb $(TOP_DIR)/results/1_synth.odb
+early: $(PORT_DIR)/4_place.odb $(TOP_DIR)/results/1_2_yosys.v
 	signoff run signoff/fec_port.toml -j $(JOBS) --early $(PORT_BUILD)/4_place.odb --out $(BUILD)/signoff/fec_port.early
 	signoff run signoff/fec_top.toml -j $(JOBS) --early $(TOP_BUILD)/results/1_2_yosys.v --out $(BUILD)/signoff/fec_top.early
 
@@ -52,12 +53,39 @@ ci-layout:
 	$(MAKE) check-port
 	$(MAKE) early
 
+# Full sign-off from a clean checkout: both levels to GDS and their views,
+# the sign-off command on each level, then the project's own checks on the
+# routed layouts. Runs for hours; -k keeps going past a failed check so that
+# every miss is reported.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-port signoff-top signoff-checks handoff
+signoff:
+	$(MAKE) signoff-port
+	$(MAKE) signoff-top
+	$(MAKE) -k signoff-checks
+
+signoff-port: $(PORT_DIR)/final.gds views-port
+	signoff run signoff/fec_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_port
+
+signoff-top: $(TOP_DIR)/final.gds
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_top
+
+signoff-checks: check-layout checks
+	$(MAKE) -C tests/scan PORT_NETLIST=$(abspath $(BUILD))/signoff/fec_port/layout/final.v \
+	  PORT_CHAINS=$(PORT_DIR)/scan_chains.txt
+	$(MAKE) -C tests/scan LEVEL=fec_top PORT_NETLIST=$(abspath $(BUILD))/signoff/fec_port/layout/final.v \
+	  TOP_NETLIST=$(abspath $(BUILD))/signoff/fec_top/layout/final.v \
+	  PORT_CHAINS=$(PORT_DIR)/scan_chains.txt TOP_CHAINS=$(TOP_DIR)/scan_chains.txt
+
+# Hand-off views of both levels
+handoff: $(PORT_DIR)/final.gds views-port $(TOP_DIR)/final.gds
+
 # Layout picture of the placed partition for the README
-PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 picture-port: $(PORT_DIR)/4_place.odb
 	PICTURE_DB=$(PORT_DIR)/4_place.odb PICTURE_DEF=$(PORT_DIR)/4_place.def \
 	  $(OPENROAD) -exit -no_init flow/scripts/write_def.tcl
-	$(PICTURE_PYTHON) flow/scripts/picture.py $(PORT_DIR)/4_place.def doc/images/fec_port_place.png
+	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(PORT_DIR)/4_place.def doc/images/fec_port_place.png
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/checks

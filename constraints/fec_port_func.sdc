@@ -28,7 +28,11 @@ if {![info exists scan_en_free]} {
 set_case_analysis 0 [get_ports scan_clk]
 
 # Neighbors abut the block
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without the driver, because the
+# top times its own driver into every arc a second time.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates

@@ -50,3 +50,11 @@ set_input_delay {*}$scan_clock -min [budget 0.40 $scan_period] $held_inputs
 set held_outputs [get_ports {out_data* out_valid stat_*}]
 set_output_delay {*}$scan_clock -max [budget 0.60 $scan_period] $held_outputs
 set_output_delay {*}$scan_clock -min 0 $held_outputs
+
+# Synchronizer inputs
+# In shift mode rx_clk's root selects scan_clk, so each crossing into a
+# synchronizer's first stage becomes a path of one clock between two trees
+# about 200 ps apart. With scan_en high every scan flop captures SI, and
+# the floorplan check proves that each SE pin hangs on scan_en, so those D
+# pins carry nothing in this mode and their hold is not checked.
+set_false_path -hold -to [get_pins -hierarchical {*_sync.stage*/D}]

@@ -107,11 +107,16 @@ set_input_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == input
 set_output_delay -clock cfg_clk_out -max [budget 0.55 $cfg_period] [get_ports -filter "direction == output" s_axi_*]
 set_output_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == output" s_axi_*]
 
-# West: scan ports, ordinary data in this mode
-set_input_delay {*}$core_clock -max [budget 0.50 $core_period] [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max [budget 0.40 $core_period] [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# West: scan ports
+# With scan_en low the chains carry nothing, so neither the scan ports nor
+# the partitions' scan inputs, which the top's chains feed from far away,
+# are timed in this mode. The shift constraints time the chains on
+# scan_clk, with a lockup latch wherever a chain changes clock.
+set_input_delay {*}$core_clock 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+set_false_path -through [get_pins u_port*/scan_in*]
 
 # Resets
 set_input_delay {*}$core_clock 0 [get_ports rst_n]

@@ -45,13 +45,53 @@ $(PORT_DIR)/3_pdn.odb: $(PORT_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl
 $(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/4_place.log $(FLOW_SCRIPTS)/place.tcl
 
-# Views for the top from the latest stage, an estimate until the block is routed
-PORT_ABSTRACT_STAGE ?= 4_place
-abstract-port: $(PORT_DIR)/fec_port.lef
+# Clock tree, routing and fill
+ROUTE_THREADS ?= 8
+.PHONY: cts-port grt-port route-port
+cts-port: $(PORT_DIR)/5_cts.odb
+grt-port: $(PORT_DIR)/6_grt.odb
+route-port: $(PORT_DIR)/final.odb
 
-$(PORT_DIR)/fec_port.lef: $(PORT_DIR)/$(PORT_ABSTRACT_STAGE).odb $(FLOW_SCRIPTS)/abstract.tcl
-	$(PORT_STAGE) ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE) $(OPENROAD_STAGE) \
-	  -log $(PORT_DIR)/logs/abstract.log $(FLOW_SCRIPTS)/abstract.tcl
+$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl
+	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+$(PORT_DIR)/6_grt.odb: $(PORT_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+	$(PORT_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
+	  -log $(PORT_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+# GDS through KLayout. The SRAM macros of the kit have an abstract only.
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
+STREAM_GDS = $(KLAYOUT_PYTHON) $(FLOW_SCRIPTS)/stream_gds.py \
+  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow-empty 'fakeregfile_.*'
+KIT_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_LEF_DIR)/fakeregfile_32x46.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+KIT_GDS = $(KIT_GDS_DIR)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS_DIR)/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: gds-port
+gds-port: $(PORT_DIR)/final.gds
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/stream_gds.py
+	$(STREAM_GDS) --def $(PORT_DIR)/final.def --top fec_port --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	  --out $@ > $(PORT_DIR)/logs/8_gds.log 2>&1
+
+# Views for the top from the routed partition, one corner a session
+.PHONY: views-port
+views-port: $(PORT_DIR)/fec_port_slow.lib $(PORT_DIR)/fec_port_typical.lib $(PORT_DIR)/fec_port_fast.lib
+
+$(PORT_DIR)/fec_port_slow.lib: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_ROOT)/constraints/fec_port_func.sdc
+	$(PORT_STAGE) VIEW_CORNER=SS $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/views_slow.log $(FLOW_SCRIPTS)/views.tcl
+
+$(PORT_DIR)/fec_port_typical.lib: $(PORT_DIR)/fec_port_slow.lib
+	$(PORT_STAGE) VIEW_CORNER=TT $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/views_typical.log $(FLOW_SCRIPTS)/views.tcl
+
+$(PORT_DIR)/fec_port_fast.lib: $(PORT_DIR)/fec_port_slow.lib
+	$(PORT_STAGE) VIEW_CORNER=FF $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/views_fast.log $(FLOW_SCRIPTS)/views.tcl
+
+$(PORT_DIR)/fec_port.lef: $(PORT_DIR)/fec_port_slow.lib
 
 check-port: $(PORT_DIR)/4_place.odb
 	for mode in flow func shift; do \
@@ -77,14 +117,20 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fec_top/config.mk \
 TOP_STAGE = cd $(TOP_DIR) && DESIGN_NAME=fec_top FLOW_BUILD=$(TOP_DIR) FLOW_ROOT=$(FLOW_ROOT) \
             PORT_VIEWS=$(PORT_DIR) FLOW_SDC=$(FLOW_ROOT)/constraints/fec_top_flow.sdc
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-top clean-top
+.PHONY: synth-top synth-top-netlist floorplan-top pdn-top place-top check-top clean-top
 
 synth-top: $(TOP_DIR)/results/1_synth.odb
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
 
-$(TOP_DIR)/results/1_synth.odb: $(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk $(PORT_DIR)/fec_port.lef
+# The netlist for early sign-off, without the partition's views
+synth-top-netlist: $(TOP_DIR)/results/1_2_yosys.v
+$(TOP_DIR)/results/1_2_yosys.v: $(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk
+	mkdir -p $(TOP_DIR)/logs
+	( time $(TOP_ORFS) $(TOP_DIR)/results/1_2_yosys.v ) > $(TOP_DIR)/logs/1_2_yosys.log 2>&1
+
+$(TOP_DIR)/results/1_synth.odb: $(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk $(PORT_DIR)/fec_port_slow.lib
 	mkdir -p $(TOP_DIR)/logs
 	( time $(TOP_ORFS) synth ) > $(TOP_DIR)/logs/1_synth.log 2>&1
 
@@ -96,6 +142,31 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_top.tcl
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/4_place.log $(FLOW_SCRIPTS)/place.tcl
+
+.PHONY: cts-top grt-top route-top gds-top power-feed
+cts-top: $(TOP_DIR)/5_cts.odb
+grt-top: $(TOP_DIR)/6_grt.odb
+route-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+	$(TOP_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
+	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(FLOW_SCRIPTS)/stream_gds.py
+	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \
+	  --gds $(KIT_GDS) $(PORT_DIR)/final.gds --out $@ > $(TOP_DIR)/logs/8_gds.log 2>&1
+
+# Bump feed points of the top for the drop analysis, committed
+power-feed: $(TOP_DIR)/3_pdn.odb
+	FEED_DB=$(TOP_DIR)/3_pdn.odb FEED_TOML=$(FLOW_ROOT)/signoff/fec_top.power.toml \
+	  $(OPENROAD) -exit -no_init $(FLOW_SCRIPTS)/power_feed.tcl
 
 check-top: $(TOP_DIR)/4_place.odb
 	for mode in flow func shift; do \

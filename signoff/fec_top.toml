@@ -1,4 +1,4 @@
-include = "signoff/fec_top.limits.toml"
+include = ["signoff/fec_top.limits.toml", "signoff/fec_top.power.toml"]
 design = "designs/fec_top.json"
 
 [files]
@@ -31,11 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement by the flow"
 
-# The partition by its abstract. Its timing views for each corner come from
-# the routed partition, so until then the top is judged without its arcs.
+# The hardened partition, its views written from the routed layout in one
+# session a corner
 [[macro]]
 name = "fec_port"
 lef = "build/fec_port/fec_port.lef"
+gds = "build/fec_port/final.gds"
+lib = { slow = "build/fec_port/fec_port_slow.lib", typical = "build/fec_port/fec_port_typical.lib", fast = "build/fec_port/fec_port_fast.lib" }
 
 # Functional outputs in shift mode
 [[timing.port]]

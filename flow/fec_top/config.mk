@@ -13,13 +13,15 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# Memories and the hardened partition, which stays a black box here
+# Memories and the hardened partition, which stays a black box here. The
+# netlist alone needs no view of the partition, so CI can synthesize the top
+# before the partition is routed. The database needs its abstract.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-                         $(PORT_VIEWS)/fec_port.lef
+                         $(wildcard $(PORT_VIEWS)/fec_port.lef)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-                         $(PORT_VIEWS)/fec_port_slow.lib
+                         $(wildcard $(PORT_VIEWS)/fec_port_slow.lib)
 export SYNTH_BLACKBOXES = fec_port
 
 # Synthesis, as for the partition

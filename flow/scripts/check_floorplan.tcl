@@ -192,30 +192,62 @@ if {![llength $scan_flops]} {
 
 # Chains, once stitched: each scan_in reaches a scan_out through scan
 # flops (and lockup latches), and every scan flop is on one chain.
+# Whether a net leads through buffers alone to a scan input, a lockup
+# latch or a scan output
+proc reaches_chain {net depth} {
+  if {$net eq "NULL" || $depth == 0} { return 0 }
+  if {[llength [lsearch -all -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SI" || ([string match DLL* $master_name] && $pin eq "D")} { return 1 }
+    if {[string match BUF* $master_name] && [reaches_chain [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chained 0
 set stitched 0
+set lockups 0
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]]} continue
   set net [$port getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} continue
   incr stitched
   set steps 0
+  set last ""
   while {$net ne "NULL" && $steps <= [llength $scan_flops] + 8} {
+    # A scan input or lockup latch on the net comes first, a buffer that
+    # repair put on the chain after
     set next "NULL"
+    set through_buffer "NULL"
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         incr chained
+        set last [$inst getName]
         set next [[$inst findITerm QN] getNet]
-      } elseif {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+      } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+        incr lockups
         set next [[$inst findITerm Q] getNet]
+      } elseif {[string match BUF* $master_name] && [reaches_chain [[$inst findITerm Y] getNet] 8]} {
+        set through_buffer [[$inst findITerm Y] getNet]
       }
     }
+    if {$next eq "NULL"} { set next $through_buffer }
     if {$next eq "NULL"} {
       set ends [lsearch -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]
       if {$ends eq ""} {
         fail "the chain from [$port getName] ends at net [$net getName], not at a scan_out"
+      }
+      if {[string match {*_sync.stage*} $last]} {
+        fail "the chain from [$port getName] ends on $last, a synchronizer's first stage"
       }
       break
     }
@@ -223,12 +255,14 @@ foreach port [$block getBTerms] {
     incr steps
   }
 }
-if {$stitched} {
-  if {$chained != [llength $scan_flops]} {
-    fail "$chained of [llength $scan_flops] scan flops are on a chain"
-  }
-} else {
-  puts "scan: chains are not stitched yet"
+# The partition has four chains, each crossing from rx_clk to core_clk
+# through one lockup latch
+puts "scan: $stitched chains, $chained flops, $lockups lockup latches"
+if {$stitched != 4 || $lockups != 4} {
+  fail "$stitched chains and $lockups lockup latches, the partition needs four of each"
+}
+if {$chained != [llength $scan_flops]} {
+  fail "$chained of [llength $scan_flops] scan flops are on a chain"
 }
 
 if {[llength $failures]} {

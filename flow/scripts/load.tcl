@@ -8,31 +8,45 @@ file mkdir [file join $build_dir reports]
 # Routing layers of each level: the partition M1 to M5, the top M1 to M7
 set top_routing_layer [dict get {fec_port M5 fec_top M7} $design]
 
-# Liberty of one corner (SS, TT or FF) in the flavors that synthesis used.
-# The partition model exists for SS only so far.
+# Liberty of a corner (SS, TT or FF) in the flavors that synthesis used.
 # The standard cells come first, so that ps and fF are the session's units.
-proc read_libraries {corner} {
+# With a corner name the views go to that corner of a multi-corner session.
+proc read_libraries {corner {sta_corner ""}} {
   global platform_dir
+  set corner_args [expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}]
   foreach flavor {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       foreach lib [glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] {
-        read_liberty $lib
+        read_liberty {*}$corner_args $lib
       }
     }
   }
   foreach macro {fakeregfile_32x46 fakeregfile_128x64} {
-    read_liberty [file join $platform_dir lib NLDM $macro.lib]
+    read_liberty {*}$corner_args [file join $platform_dir lib NLDM $macro.lib]
   }
-  # The top sees each partition through its timing model
+  # The top sees each partition through its timing model of the corner
   if {$::design eq "fec_top"} {
-    read_liberty [file join $::env(PORT_VIEWS) fec_port_slow.lib]
+    set view [file join $::env(PORT_VIEWS) fec_port_[dict get {SS slow TT typical FF fast} $corner].lib]
+    if {![file exists $view] && $corner eq "SS"} {
+      set view [file join $::env(PORT_VIEWS) fec_port_slow.lib]
+    }
+    read_liberty {*}$corner_args $view
   }
 }
 
-proc load_stage {odb} {
+# Placement works at SS alone. From the clock tree on, the session holds SS
+# for setup and FF for hold, so that repair sees both.
+proc load_stage {odb {corners SS}} {
   global platform_dir
   source [file join $platform_dir liberty_suppressions.tcl]
-  read_libraries SS
+  if {[llength $corners] == 1} {
+    read_libraries [lindex $corners 0]
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_libraries $corner $corner
+    }
+  }
   read_db $odb
   read_sdc $::env(FLOW_SDC)
   source [file join $platform_dir setRC.tcl]

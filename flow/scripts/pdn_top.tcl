@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid and mesh
 # M8 and M9 carry only power. The supplies are fed at the bumps, on the M9
-# straps. pdngen's default via arrays break the deck's cut spacing above M5,
+# straps. Each rail has an M9 strap every 12.5 um, so that a 16 um bump pad
+# always covers at least one of its rail. pdngen's default via arrays break the deck's cut spacing above M5,
 # hence the cut pitches on M6 to M7 and M8 to M9.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,8 +20,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

@@ -49,34 +49,24 @@ puts "scan: [llength $scan_flops] flops swapped to SDFH"
 global_connect
 
 # Global placement
-# SI stays open here, so that one tie net does not pull the flops together.
+# SI stays open here, so that the chains do not pull the flops together.
 # Timing-driven placement keeps the buffers it adds, so scan_en is kept from
 # it until its own tree is built below.
 set_dont_touch [get_nets [$scan_en_net getName]]
 global_placement -density 0.62 -timing_driven -pad_left 1 -pad_right 1
+write_db [file join $build_dir 4_1_global_place.odb]
 
-# Scan inputs
-# Until the chains are stitched, SI is tied low. One tie cell serves the
-# flops of each 5.4 um square and starts at the first of them, which keeps
-# the ties to about one per ten flops. Legalization then finds their sites.
-set dbu [$block getDbUnitsPerMicron]
-set square [expr {round(5.4 * $dbu)}]
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie_nets {}
-foreach scan_flop $scan_flops {
-  lassign [$scan_flop getLocation] x y
-  set key [expr {$x / $square}]_[expr {$y / $square}]
-  if {![dict exists $tie_nets $key]} {
-    set tie [odb::dbInst_create $block $tie_master scan_tie_$key]
-    set net [odb::dbNet_create $block scan_low_$key]
-    [$tie findITerm L] connect $net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    dict set tie_nets $key $net
-  }
-  [$scan_flop findITerm SI] connect [dict get $tie_nets $key]
+# Scan chains
+# Stitched by location once the flops have their places. The chain list
+# is the reference for the scan shift simulation.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set chain_file [open [file join $build_dir scan_chains.txt] w]
+lassign [expr {$design eq "fec_port" ? [stitch_partition $chain_file] : [stitch_top $chain_file]}] stitched latches
+close $chain_file
+puts "scan: $stitched of [llength $scan_flops] scan flops on chains, $latches lockup latches"
+if {$stitched != [llength $scan_flops]} {
+  error "scan: [expr {[llength $scan_flops] - $stitched}] scan flops are on no chain"
 }
-puts "scan: SI of [llength $scan_flops] flops tied low by [dict size $tie_nets] tie cells"
 global_connect
 
 # Scan enable tree

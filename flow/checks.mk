@@ -1,0 +1,184 @@
+# Layout checks of our own, for the targets that the sign-off command does not measure
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_SCRIPTS := $(FLOW_ROOT)/flow/checks
+FAULTS_BUILD = $(CHECKS_BUILD)/faults
+STA ?= sta
+CHECK_THREADS ?= 2
+CHECK_OPENROAD = $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash
+CHECK_STA = $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash
+
+# Inputs
+# CHECK_STAGE names the flow's database (final, or 5_cts and the like while
+# the layout is built). Netlists and SPEF are those that the sign-off run
+# extracts from the final databases; % stands for the corner (SS, TT, FF).
+# CHECK_PARASITICS = placement times the partition's database with wires
+# estimated from placement instead, and CHECK_CLOCKS = ideal leaves the
+# clocks ideal before the tree is built.
+CHECK_STAGE ?= final
+CHECK_PARASITICS ?= spef
+CHECK_CLOCKS ?= propagated
+PORT_CHECK_DB ?= $(PORT_DIR)/$(CHECK_STAGE).odb
+TOP_CHECK_DB ?= $(TOP_DIR)/$(CHECK_STAGE).odb
+PORT_SIGNOFF ?= $(BUILD)/signoff/fec_port
+TOP_SIGNOFF ?= $(BUILD)/signoff/fec_top
+PORT_NETLIST ?= $(PORT_SIGNOFF)/layout/final.v
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+PORT_SPEF ?= $(PORT_SIGNOFF)/parasitics/%.spef
+TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/%.spef
+PORT_LIB ?= $(PORT_DIR)/fec_port_%.lib
+PORT_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_port$(index))
+
+# Limits of the specification (insertion and skew in ps, the rest in %)
+export HOLD_AREA_LIMIT ?= 8
+export SLVT_LIMIT ?= 32
+export UTILIZATION_TARGET ?= 56
+export UTILIZATION_WINDOW ?= 1
+export CORE_INSERTION_MIN ?= 545
+export CORE_INSERTION_MAX ?= 595
+export RX_INSERTION_MAX ?= 350
+export CFG_INSERTION_MAX ?= 420
+export DOMAIN_SKEW_LIMIT ?= 80
+export HIERARCHY_SKEW_LIMIT ?= 100
+
+# Keep-out of the floorplan on every macro side but the pin edge, in um
+export MACRO_KEEP_OUT ?= 1.08
+
+# Hold buffers are the cells that match these patterns (repair_timing's,
+# then any that an ECO adds). Their cause is judged under the constraints
+# that the flow repaired with.
+export HOLD_CELL_PATTERNS ?= hold*
+export SYNCHRONIZER_PATTERN ?= *_sync.stage*
+export LOCKUP_PATTERN ?= scan_lockup_*
+HOLD_MODE ?= flow
+
+# Flat timing: the checks at each corner, the paths reported, the least
+# slack allowed, and the level on top (fec_port times a partition alone)
+FLAT_LEVEL ?= fec_top
+FLAT_CHECKS_SS ?= setup hold
+FLAT_CHECKS_FF ?= hold
+export TIMING_PATHS ?= 20
+export TIMING_SLACK_LIMIT ?= 0
+
+# Session of the partition alone, or of the top with its eight partitions,
+# at corner $(1)
+placement_run = $(filter placement,$(CHECK_PARASITICS))
+port_session = $(if $(placement_run),CHECK_DB=$(PORT_CHECK_DB) CHECK_PARASITICS=placement,\
+  CHECK_NETLISTS=$(PORT_NETLIST) CHECK_TOP=fec_port CHECK_SPEF=$(subst %,$(1),$(PORT_SPEF)) CHECK_PARASITICS=spef)
+port_tool = $(if $(placement_run),$(CHECK_OPENROAD),$(CHECK_STA))
+flat_session = CHECK_NETLISTS='$(TOP_NETLIST) $(PORT_NETLIST)' CHECK_TOP=fec_top CHECK_PARASITICS=spef \
+  CHECK_SPEF='$(subst %,$(1),$(TOP_SPEF)) $(foreach instance,$(PORT_INSTANCES),$(instance)=$(subst %,$(1),$(PORT_SPEF)))'
+
+CHECK_ENV = FLOW_ROOT=$(FLOW_ROOT) CHECK_CLOCKS=$(CHECK_CLOCKS)
+CHECK_PIPE = set -o pipefail;
+
+.PHONY: check-layout check-layout-port check-faults
+.PHONY: check-hold check-hold-port check-hold-top check-slvt check-slvt-port check-slvt-top
+.PHONY: check-utilization check-clocks-port check-clocks-flat check-flat
+.PHONY: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault
+
+check-layout: check-hold check-slvt check-utilization check-clocks-flat check-flat
+check-layout-port: check-hold-port check-slvt-port check-utilization check-clocks-port
+check-faults: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault
+
+# Hold-buffer area by cause
+hold_check = $(CHECK_ENV) CHECK_DB=$(1) CHECK_PARASITICS=none CHECK_BLOCK_LIBS='$(2)' \
+  CHECK_SDC=$(FLOW_ROOT)/constraints/$(3)_$(HOLD_MODE).sdc CHECK_REPORT=$(4) \
+  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/hold_buffers.tcl
+
+check-hold: check-hold-port check-hold-top
+
+check-hold-port:
+	mkdir -p $(CHECKS_BUILD)/fec_port
+	$(CHECK_PIPE) $(call hold_check,$(PORT_CHECK_DB),,fec_port,$(CHECKS_BUILD)/fec_port/hold_buffers.md) \
+	  2>&1 | tee $(CHECKS_BUILD)/fec_port/hold_buffers.log
+
+check-hold-top:
+	mkdir -p $(CHECKS_BUILD)/fec_top
+	$(CHECK_PIPE) $(call hold_check,$(TOP_CHECK_DB),$(subst %,SS,$(PORT_LIB)),fec_top,$(CHECKS_BUILD)/fec_top/hold_buffers.md) \
+	  2>&1 | tee $(CHECKS_BUILD)/fec_top/hold_buffers.log
+
+# SLVT share
+slvt_check = $(PYTHON) $(CHECK_SCRIPTS)/slvt_share.py $(1) --level $(2) --limit $(SLVT_LIMIT) --report $(3)
+
+check-slvt: check-slvt-port check-slvt-top
+
+check-slvt-port:
+	$(call slvt_check,$(PORT_NETLIST),fec_port,$(CHECKS_BUILD)/fec_port/slvt_share.md)
+
+check-slvt-top:
+	$(call slvt_check,$(TOP_NETLIST),fec_top,$(CHECKS_BUILD)/fec_top/slvt_share.md)
+
+# Partition utilization
+utilization_check = CHECK_DB=$(1) CHECK_REPORT=$(2) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/utilization.tcl
+
+check-utilization:
+	$(call utilization_check,$(PORT_CHECK_DB),$(CHECKS_BUILD)/fec_port/utilization.md)
+
+# Clock insertion and skew at SS: a partition alone from its own pins, or
+# the flat layout from the top's
+clock_check = $(CHECK_ENV) CHECK_CORNER=SS CHECK_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc CLOCK_SCOPE=$(2) \
+  CHECK_REPORT=$(CHECKS_BUILD)/$(1)/clock_tree.md
+
+check-clocks-port:
+	mkdir -p $(CHECKS_BUILD)/fec_port
+	$(CHECK_PIPE) $(call clock_check,fec_port,partition) $(call port_session,SS) \
+	  $(port_tool) $(CHECK_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/fec_port/clock_tree.log
+
+check-clocks-flat:
+	mkdir -p $(CHECKS_BUILD)/fec_top
+	$(CHECK_PIPE) $(call clock_check,fec_top,flat) $(call flat_session,SS) \
+	  $(CHECK_STA) $(CHECK_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/fec_top/clock_tree.log
+
+# Flat timing, one session for each mode and corner, so that make -j runs
+# them side by side (a few minutes and several GB each at the top)
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+flat_session_of = $(if $(filter fec_port,$(FLAT_LEVEL)),$(call port_session,$(1)) $(port_tool),$(call flat_session,$(1)) $(CHECK_STA))
+flat_check = $(CHECK_ENV) CHECK_CORNER=$(2) TIMING_MODE=$(1) TIMING_CHECKS='$(FLAT_CHECKS_$(2))' \
+  CHECK_SDC=$(FLOW_ROOT)/constraints/$(FLAT_LEVEL)_$(1).sdc \
+  CHECK_REPORT=$(CHECKS_BUILD)/flat/$(FLAT_LEVEL)_$(1)_$(2).md CHECK_PATHS_REPORT=$(CHECKS_BUILD)/flat/$(FLAT_LEVEL)_$(1)_$(2)_paths.rpt \
+  $(call flat_session_of,$(2)) $(CHECK_SCRIPTS)/flat_timing.tcl
+
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+	cat $(foreach run,$(FLAT_RUNS),$(CHECKS_BUILD)/flat/$(FLAT_LEVEL)_$(subst -,_,$(run)).md)
+
+check-flat-%:
+	mkdir -p $(CHECKS_BUILD)/flat
+	$(CHECK_PIPE) $(call flat_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  2>&1 | tee $(CHECKS_BUILD)/flat/$(FLAT_LEVEL)_$(subst -,_,$*).log
+
+# Faults
+# Each check is fed one bad input and must then fail with the miss that the
+# input was made for, not with any other error.
+define expect_miss
+mkdir -p $(FAULTS_BUILD)
+if $(2) > $(FAULTS_BUILD)/$(1).log 2>&1; then echo "fault $(1): the check passed"; exit 1; fi
+grep -q '$(3)' $(FAULTS_BUILD)/$(1).log || { tail -5 $(FAULTS_BUILD)/$(1).log; echo "fault $(1): the check failed for another reason"; exit 1; }
+grep '^FAIL' $(FAULTS_BUILD)/$(1).log
+@echo "fault $(1): caught"
+endef
+
+check-hold-fault:
+	mkdir -p $(FAULTS_BUILD)
+	CHECK_DB=$(PORT_CHECK_DB) FAULT_DB=$(FAULTS_BUILD)/hold.odb \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/plant_hold_buffers.tcl
+	$(call expect_miss,hold,$(call hold_check,$(FAULTS_BUILD)/hold.odb,,fec_port,$(FAULTS_BUILD)/hold_buffers.md),hold buffers take)
+
+check-slvt-fault:
+	$(PYTHON) $(CHECK_SCRIPTS)/plant_slvt.py $(PORT_NETLIST) $(FAULTS_BUILD)/slvt.v --limit $(SLVT_LIMIT)
+	$(call expect_miss,slvt,$(call slvt_check,$(FAULTS_BUILD)/slvt.v,fec_port,$(FAULTS_BUILD)/slvt_share.md),SLVT share of fec_port)
+
+check-utilization-fault:
+	mkdir -p $(FAULTS_BUILD)
+	CHECK_DB=$(PORT_CHECK_DB) FAULT_DB=$(FAULTS_BUILD)/utilization.odb \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/plant_cells.tcl
+	$(call expect_miss,utilization,$(call utilization_check,$(FAULTS_BUILD)/utilization.odb,$(FAULTS_BUILD)/utilization.md),outside $(UTILIZATION_TARGET)%)
+
+# A skew limit of 1 ps, below any built tree
+check-clocks-fault:
+	$(call expect_miss,clocks,DOMAIN_SKEW_LIMIT=1 $(subst $(CHECKS_BUILD)/fec_port/clock_tree.md,$(FAULTS_BUILD)/clock_tree.md,$(call clock_check,fec_port,partition)) \
+	  $(call port_session,SS) $(port_tool) $(CHECK_SCRIPTS)/clock_tree.tcl,skew [0-9.]* ps over 1 ps)
+
+# A least slack of 20 ns, more than any path of either mode has
+check-flat-fault:
+	$(call expect_miss,flat,TIMING_SLACK_LIMIT=20000 $(subst $(CHECKS_BUILD)/flat/,$(FAULTS_BUILD)/flat_,$(call flat_check,func,SS)),setup slack of $(FLAT_LEVEL) is .* under 20000 ps)

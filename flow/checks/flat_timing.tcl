@@ -1,0 +1,98 @@
+# Flat timing of one mode at one corner
+
+source [file join [file dirname [info script]] session.tcl]
+set corner [load_design]
+set design [current_design]
+set mode [setting TIMING_MODE]
+
+# Link
+# The netlists carry taps and fill, which have no Liberty. Any other cell
+# without a model would leave its paths untimed.
+set cells 0
+set unmodelled {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  incr cells
+  set liberty [get_property $cell liberty_cell]
+  if {($liberty eq "" || $liberty eq "NULL") && ![physical_only [get_property $cell ref_name]]} {
+    lappend unmodelled [get_full_name $cell]
+  }
+}
+if {[llength $unmodelled]} {
+  error "[llength $unmodelled] cells have no timing model, such as [lrange $unmodelled 0 4]"
+}
+if {!$cells} {
+  error "$design has no cells"
+}
+
+# Parasitics
+# A driver whose net has loads must be annotated in whole, which also
+# catches a partition SPEF read under the wrong instance path.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+    set listing 1
+  } elseif {$listing && [string trim $line] ne ""} {
+    set name [string trim $line]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "cannot find the unannotated driver $name"
+    }
+    # A port's pin has no net of its own, so its net is found by name
+    set net [expr {[$pin is_top_level_port] ? [get_nets -quiet $name] : [$pin net]}]
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads} {
+      lappend unannotated $name
+    }
+  }
+}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "report_parasitic_annotation gave no count"
+}
+set allowed [setting CHECK_UNANNOTATED_MAX 0]
+if {[llength $unannotated]} {
+  set listing [open [output_file [file rootname [setting CHECK_REPORT]]_unannotated.txt] w]
+  puts $listing [join $unannotated \n]
+  close $listing
+}
+if {[llength $unannotated] > $allowed} {
+  miss "[llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
+# Slack
+set paths_report [output_file [setting CHECK_PATHS_REPORT]]
+close [open $paths_report w]
+set least [setting TIMING_SLACK_LIMIT 0]
+set rows {}
+foreach check [setting TIMING_CHECKS] {
+  set side [dict get {setup max hold min} $check]
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1e20} {
+    error "no $check check is constrained in $design"
+  }
+  set worst [sta::time_sta_ui $worst]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violations [sta::endpoint_violation_count $side]
+  sta::redirect_file_append_begin $paths_report
+  puts "$check, mode $mode, corner $corner"
+  report_checks -path_delay $side -group_path_count [setting TIMING_PATHS 20] -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  set result [expr {$worst < $least ? "FAIL" : "pass"}]
+  lappend rows [list $mode $corner $check [format %.1f $worst] [format %.1f $total] $violations $result]
+  if {$worst < $least} {
+    miss [format "%s slack of %s is %.1f ps in mode %s at %s, under %s ps, %d endpoints negative" \
+      $check $design $worst $mode $corner $least $violations]
+  }
+}
+
+write_table [setting CHECK_REPORT] \
+  "Flat timing of $design ($cells cells), mode $mode, corner $corner, [llength $unannotated] loaded nets without parasitics" \
+  {Mode Corner Check "WNS (ps)" "TNS (ps)" Violations Result} $rows
+puts "worst paths: $paths_report"
+finish flat_timing

@@ -1,0 +1,222 @@
+# Clock tree of either level, then setup and hold repair at SS and FF
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage [file join $build_dir 4_place.odb] {SS FF}
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+# The platform estimates clock nets at 51 ohm/um. The tree is routed on M4
+# and M5, and M5 has 19, so the estimate follows M5.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# Left on their nets, the macros' clock pins would form a tree of their own
+# and arrive far from the flops they exchange data with. They are taken off
+# before the tree is built and hung on the register tree afterwards, one
+# buffer ahead of the nearest leaf, so that they arrive a little early. An
+# early SRAM clock helps the read paths (clock to output is the long part)
+# and the hold checks at the macro inputs.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend sram_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+# Top: two core_clk branches
+# The partitions' flops sit some 400 ps behind their core_clk pins, so the
+# partitions get a branch of their own, and the top's registers another
+# that is delayed to meet them.
+if {$design eq "fec_top"} {
+  set port_clock_pins [get_pins u_port*/core_clk]
+  set core_root [get_nets -of_objects [lindex $port_clock_pins 0]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $core_root -load_pins $port_clock_pins \
+    -buffer_name core_partition_root -net_name core_partition_clk
+  set register_pins [get_pins -of_objects $core_root -filter "direction == input"]
+  set register_pins [lsearch -all -inline -not -exact [lmap pin $register_pins {get_full_name $pin}] core_partition_root/A]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $core_root -load_pins [get_pins $register_pins] \
+    -buffer_name core_register_root -net_name core_register_clk
+  puts "cts: core_clk split into [llength $port_clock_pins] partition pins and [llength $register_pins] other loads"
+}
+
+# Tree
+# Leaves in clusters of up to 20 sinks within 20 um, LVT buffers. The tree
+# builder's own latency balancing across the clock gates is off, because it
+# put long delay chains on some branches (up to 190 ps late at 5,500
+# sinks). The leaves are trimmed below instead.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 20 \
+  -delay_buffer_derate 0 \
+  -repair_clock_nets
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf trim
+# Each leaf net whose sinks' mean arrival at SS lies well before the target
+# gets BUFx4 cells in front of the cell that drives it, one a round. A
+# BUFx4 ahead of a leaf buffer adds about 20 ps. In a partition the target
+# is each clock's latest leaf.
+if {$design eq "fec_port"} {
+  foreach clock {core_clk rx_clk} {
+    trim_leaves $clock 20.0 12
+  }
+}
+
+# Top: core_clk and cfg_clk to the partitions' flops
+# The partitions' flops are aimed at 570 ps from the core_clk pin, the
+# middle of the insertion window, or later if the partition branch cannot
+# be that early. A partition counts with the mean of its model's clock
+# tree path. The top's core and cfg registers are delayed to the same
+# time, the cfg tree from the divider's buffer.
+proc model_latency {lib pin} {
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "$pin not in $lib" }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $text $start]
+    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [mean_of $values]
+}
+
+if {$design eq "fec_top"} {
+  set lib [file join $::env(PORT_VIEWS) fec_port_slow.lib]
+  set block_latency [dict create fec_port/core_clk [model_latency $lib core_clk]]
+  puts "cts: partition core_clk insertion [dict get $block_latency fec_port/core_clk] ps"
+  set cfg_root [get_full_name [get_nets -of_objects [get_property [get_clocks cfg_clk] sources]]]
+  set ::branch_roots [dict create core_partition_clk 1 core_register_clk 1 $cfg_root 1]
+
+  set partition_leaves {}
+  dict for {net mean} [leaf_arrivals core_clk $block_latency] {
+    if {[branch_of $net] eq "core_partition_clk"} { lappend partition_leaves $mean }
+  }
+  set target [expr {max(570.0, [tcl::mathfunc::max {*}$partition_leaves])}]
+  delay_branch core_clk core_partition_clk $target 24.0 12 $block_latency
+  delay_branch core_clk core_register_clk $target 24.0 30 $block_latency
+  trim_leaves core_clk 24.0 12 $target $block_latency
+  delay_branch cfg_clk $cfg_root $target 24.0 30
+  trim_leaves cfg_clk 24.0 12 $target
+}
+
+# SRAM clock pins back on the tree
+proc leaf_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match CLKBUF* $master_name]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL"} continue
+      set drives_register 0
+      foreach load [$out_net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} { set drives_register 1 }
+      }
+      if {$drives_register} { lappend leaves $inst }
+      lappend pending $out_net
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM clock pin gets a BUFx4 of its own beside the pin, fed from the
+# net ahead of the nearest leaf buffer, so that the macro's wire loads no
+# register leaf.
+set sram_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set sram_index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm net
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [expr {$best eq "" ? $net : [[$best findITerm A] getNet]}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_$sram_index]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$feed getName]"
+}
+global_connect
+
+# Port budgets follow the mean arrival of the finished tree
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+set report [file join $build_dir reports 5_cts_clock.rpt]
+report_clock_skew > $report
+report_clock_min_period >> $report
+
+# Timing repair
+# Hold is repaired with 8 ps to spare, because the flat layout can read hold
+# inside a partition 4 to 6 ps worse than the partition alone. Most hold
+# buffers go on scan shift paths between neighbours of a chain.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db [file join $build_dir 5_cts.odb]
+
+# Timing at SS and FF
+estimate_parasitics -placement
+set report [file join $build_dir reports 5_cts_timing.rpt]
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+report_clock_skew >> $report
+report_design_area >> $report
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew
+report_design_area

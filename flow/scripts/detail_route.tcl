@@ -1,0 +1,28 @@
+# Detailed route of either level, then antennas and fill
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage [file join $build_dir 6_grt.odb] {SS FF}
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set report_dir [file join $build_dir reports]
+
+detailed_route -output_drc [file join $report_dir 7_route_drc.rpt] -verbose 1
+
+# Antennas left after routing
+# Each round of diodes costs another detailed route, so two rounds at most
+for {set round 0} {$round < 2} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas -iterations 1
+  detailed_route -output_drc [file join $report_dir 7_route_drc.rpt] -verbose 1
+}
+check_antennas -report_file [file join $report_dir 7_antennas.rpt]
+
+write_db [file join $build_dir 7_route.odb]
+
+# Fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+write_db [file join $build_dir final.odb]
+write_def [file join $build_dir final.def]
+write_verilog [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_power.v]
