@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 BUILD := build
 
-.PHONY: all model cases bench mutants checks early ci picture-port clean
+.PHONY: all model cases bench coverage mutants checks early ci picture-port clean
 
 all: ci
 
@@ -23,6 +23,11 @@ bench:
 
 include flow/flow.mk
 include flow/checks.mk
+
+# Line and branch coverage of the bench runs, from RTL freeze on
+coverage:
+	signoff run signoff/fec_top.toml -j $(JOBS) --only coverage --out $(BUILD)/signoff/fec_top.coverage
+	signoff run signoff/fec_port.toml -j $(JOBS) --only coverage --out $(BUILD)/signoff/fec_port.coverage
 
 # The sign-off command's mutant draw, on the top's bench
 MUTANT_JOBS ?= 10
@@ -52,6 +57,7 @@ ci-function:
 ci-layout:
 	$(MAKE) check-port
 	$(MAKE) early
+	$(MAKE) coverage
 
 # Full sign-off from a clean checkout: both levels to GDS and their views,
 # the sign-off command on each level, then the project's own checks on the

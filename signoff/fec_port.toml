@@ -1,4 +1,4 @@
-include = "signoff/fec_port.limits.toml"
+include = ["signoff/fec_port.limits.toml", "signoff/function.toml"]
 design = "designs/fec_port.json"
 
 [files]

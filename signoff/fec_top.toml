@@ -1,4 +1,4 @@
-include = ["signoff/fec_top.limits.toml", "signoff/fec_top.power.toml"]
+include = ["signoff/fec_top.limits.toml", "signoff/function.toml", "signoff/fec_top.power.toml"]
 design = "designs/fec_top.json"
 
 [files]

@@ -67,6 +67,22 @@ package fec_tb_pkg;
   logic [7:0] status50 [POOL_SIZE];
   logic [7:0] status25 [POOL_SIZE];
 
+  // Directed cases, at fixed places in each case pool
+  function automatic int dense_case(bit rate50, int k);
+    int adjacent_errors [2] = '{32, 34};
+    int one_row [2] = '{40, 42};
+    int miscorrected [2] = '{41, 43};
+    case (k % 3)
+      0: return adjacent_errors[rate50];
+      1: return one_row[rate50];
+      default: return miscorrected[rate50];
+    endcase
+  endfunction
+
+  function automatic int solver_failure_case(bit rate50, int k);
+    return (rate50 ? 44 : 42) + k % 4;
+  endfunction
+
   function automatic logic [79:0] pool_row(bit rate50, int index, int row);
     return rate50 ? rows50[index * 68 + row] : rows25[index * 66 + row];
   endfunction
@@ -185,6 +201,17 @@ package fec_tb_pkg;
       if (status[6]) expect_count(port, SYM_CORRECTED, low * status[3:0], status[3:0]);
       if (status[5]) expect_count(port, CW_UNCORRECTABLE, low, 1);
     end
+  endfunction
+
+  // A package function, because as a static function of the bench class it left
+  // index at 0 in every item under Verilator 5.046
+  function automatic bit expected_soon(int p, bit rate50, int index);
+    for (int q = 0; q < expect_queue[p].size(); q++) begin
+      int id;
+      id = expect_queue[p][q];
+      if (items[p][id].rate50 == rate50 && items[p][id].index == index) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic logic [512:0] expected_block(int port, int id, int block);
@@ -495,6 +522,7 @@ package fec_tb_pkg;
   localparam realtime RX_PERIOD_50G = 1505.882;
   localparam realtime RX_PERIOD_25G = 3103.03;
   localparam realtime RX_PERIOD_FAST = 1494.8;
+  localparam realtime RX_PERIOD_BURST = 900.0;
 
   typedef enum int {ANY, CORRECTABLE, UNCORRECTABLE} category_t;
 
@@ -565,10 +593,18 @@ package fec_tb_pkg;
     endcase
   endfunction
 
+  // A codeword still expected is not sent again where the pool allows, because an
+  // optional copy of it would match the later one
   static function automatic int pick(int p, bit rate50, category_t category);
     int index;
-    do index = $urandom_range(0, POOL_SIZE - 1);
-    while (!in_category(rate50, index, category) || index == last_pick[p][0] || index == last_pick[p][1]);
+    int tries;
+    tries = 0;
+    forever begin
+      index = $urandom_range(0, POOL_SIZE - 1);
+      tries++;
+      if (in_category(rate50, index, category) && index != last_pick[p][0] && index != last_pick[p][1]
+          && (tries > 200 || !expected_soon(p, rate50, index))) break;
+    end
     last_pick[p][1] = last_pick[p][0];
     last_pick[p][0] = index;
     return index;

@@ -167,9 +167,16 @@ module fec_top_tb;
   endtask
 
 
-  // Reset of the whole block
-  task automatic chip_reset(int cycles);
-    @(posedge core_clk);
+  // Reset of the whole block. With phase 0 or 1, rst_n falls that many core_clk
+  // cycles after a rise of cfg_clk_out, and the divider phase that follows is checked.
+  task automatic chip_reset(int cycles, int phase = -1);
+    if (phase >= 0) begin
+      core_wait(4);
+      @(posedge cfg_clk_out);
+      repeat (phase) @(posedge core_clk);
+    end else begin
+      @(posedge core_clk);
+    end
     #(core_period / 4.0);
     for (int p = 0; p < PORTS; p++) begin
       restart_time[p] = $realtime;
@@ -179,6 +186,7 @@ module fec_top_tb;
     end
     rst_n = 1'b0;
     reset_cycle = core_cycles;
+    if (phase >= 0) fork check_divider_clear(); join_none
     core_wait(cycles);
     #(core_period / 4.0);
     rst_n = 1'b1;
@@ -188,6 +196,19 @@ module fec_top_tb;
       port_rate50[p] = 1'b1;
       port_bypass[p] = 1'b0;
     end
+  endtask
+
+  // The divider is cleared in the first cycle of the core reset, so cfg_clk_out
+  // must take the same phase after every fall of rst_n
+  int divider_edges;
+
+  task automatic check_divider_clear();
+    int edges;
+    @(posedge cfg_clk_out);
+    edges = int'(core_cycles - reset_cycle);
+    if (divider_edges < 0) divider_edges = edges;
+    else if (edges != divider_edges)
+      fail($sformatf("cfg_clk_out rose %0d core_clk edges after rst_n fell, %0d at an earlier reset", edges, divider_edges));
   endtask
 
   task automatic end_chip_reset();
@@ -226,6 +247,8 @@ module fec_top_tb;
     bench::set_drain_rate(p);
   endtask
 
+  realtime release_times [PORTS];
+
   // Soft restart, either with the two writes back to back or with a STATUS check in between
   task automatic soft_restart(int p, bit rate50, bit bypass, bit check_status);
     logic [31:0] status;
@@ -244,6 +267,7 @@ module fec_top_tb;
     rx_period[p] = rate50 ? RX_PERIOD_50G : RX_PERIOD_25G;
     bench::reg_write(port_reg(p, CTRL), {29'b0, 1'b0, bypass, rate50});
     release_time = $realtime;
+    release_times[p] = release_time;
     port_rate50[p] = rate50;
     port_bypass[p] = bypass;
     bench::add_restart_window(p, release_time + MARGIN_RX_CYCLES * rx_period[p]);
@@ -341,6 +365,9 @@ module fec_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       bench::set_drain_rate(p, gap_ports[p] ? 4.0 : 0.0);
       drain_mode[p] = DRAIN_RATE;
+
+      // Rows with more roots than error-value units
+      for (int k = 0; k < 3; k++) void'(bench::push_codeword(p, dense_case(port_rate50[p], k + p)));
       bench::push_traffic(p, slow_ports[p] ? 8 : 16, ANY, gap_ports[p] ? 8 : 0);
     end
     finish_ports('1);
@@ -369,6 +396,25 @@ module fec_top_tb;
       drain_mode[p] = DRAIN_RATE;
       for (int c = 0; c < (p % 2 == 0 ? 10 : 5); c++)
         void'(bench::push_codeword(p, bench::pick(p, port_rate50[p], c % 2 == 0 ? UNCORRECTABLE : CORRECTABLE)));
+    end
+    finish_ports('1);
+
+    // Pairs of codewords at one row per core_clk cycle on idle ports, so that the
+    // second one's solver result arrives while the first is still searched. A pair
+    // fits in the codeword buffer and the FIFO, so no row is lost.
+    for (int p = 0; p < PORTS; p++) begin
+      allow_underflow[p] = 1'b1;
+      drain_mode[p] = DRAIN_FULL;
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rx_period[p] = RX_PERIOD_BURST;
+        void'(bench::push_codeword(p, bench::pick(p, port_rate50[p], CORRECTABLE)));
+        void'(bench::push_codeword(p, solver_failure_case(port_rate50[p], k + p)));
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      for (int p = 0; p < PORTS; p++) rx_period[p] = port_rate50[p] ? RX_PERIOD_50G : RX_PERIOD_25G;
+      core_wait(300);
     end
     finish_ports('1);
   endtask
@@ -458,6 +504,20 @@ module fec_top_tb;
       // Undisturbed neighbours
       bench::push_traffic(3, 8, ANY);
       bench::push_traffic(5, 8, ANY);
+    join
+  endtask
+
+  // rx_rst_n falling a set time after the write that ends a restart
+  task automatic restart_and_rx_reset(int p, realtime delay);
+    realtime start_time;
+    start_time = $realtime;
+    fork
+      soft_restart(p, port_rate50[p], 1'b0, 1'b0);
+      begin
+        wait (release_times[p] > start_time);
+        #(delay);
+        rx_reset(p, 8, 0);
+      end
     join
   endtask
 
@@ -551,6 +611,20 @@ module fec_top_tb;
       bench::push_traffic(7, 3, ANY);
       finish_ports(8'h80);
     end
+
+    // rx_rst_n swept in core_clk steps over the handshake that ends a restart
+    for (int round = 0; round < 4; round++) begin
+      fork
+        restart_and_rx_reset(0, real'(round) * core_period);
+        restart_and_rx_reset(1, real'(round + 4) * core_period);
+        restart_and_rx_reset(2, real'(round + 8) * core_period);
+        restart_and_rx_reset(3, real'(round + 12) * core_period);
+        restart_and_rx_reset(4, real'(2 * round) * core_period);
+        restart_and_rx_reset(5, real'(round + 16) * core_period);
+      join
+    end
+    for (int p = 0; p < 6; p++) bench::push_traffic(p, 2, ANY);
+    finish_ports('1);
   endtask
 
   // Rate and bypass changes through restarts in mid-traffic
@@ -653,8 +727,9 @@ module fec_top_tb;
     rx_rst_n = '0;
     #100;
     fork
-      chip_reset(64);
+      chip_reset(64, 0);
       begin
+        wait (!rst_n);
         core_wait(8);
         monitors_on = 1'b1;
         rx_rst_n = '1;
@@ -773,11 +848,26 @@ module fec_top_tb;
       count_min[p][ES_UNDERFLOW] = 0;
       count_max[p][ES_UNDERFLOW] = 0;
     end
+
+    // Events between reads of one counter, with no other register read in between
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(counter_reg(p, ES_UNDERFLOW), value);
+      for (int k = 1; k <= 3; k++) begin
+        drain_count[p] = k;
+        drain_mode[p] = DRAIN_PROBE;
+        core_wait(k + 6);
+        reg_check(counter_reg(p, ES_UNDERFLOW), 32'(k), $sformatf("ES_UNDERFLOW(%0d) after %0d requests", p, k));
+      end
+      drain_mode[p] = DRAIN_OFF;
+      count_min[p][ES_UNDERFLOW] = 0;
+      count_max[p][ES_UNDERFLOW] = 0;
+    end
     for (int p = 0; p < PORTS; p++) rx_running[p] = 1'b1;
 
-    // Second reset one cycle longer, with a write in the first cfg_clk cycle after it
+    // Second reset one cycle longer and one cycle later in the cfg_clk period, with a
+    // write in the first cfg_clk cycle after it
     fork
-      chip_reset(65);
+      chip_reset(65, 1);
       begin
         @(posedge rst_n);
         bench::reg_write(REG_SCRATCH, 32'hC0DE_0001);
@@ -954,6 +1044,32 @@ module fec_top_tb;
     #(100_000);
     for (int p = 0; p < PORTS; p++) bench::push_traffic(p, 2, ANY);
     finish_ports('1);
+
+    // One gap per stall of core_clk: the rows that find the FIFO full are dropped
+    // while the reader is stopped, and no row arrives while it runs, so each stall
+    // leaves exactly one run of dropped rows. 260 stalls take FIFO_OVERFLOW past 256.
+    restart_all();
+    #(MARGIN_RX_CYCLES * RX_PERIOD_50G);
+    core_paused = 1'b1;
+    for (int p = 0; p < PORTS; p++) bench::push_rows(p, 1'b1, 0, -1, 0, 35, 1'b0);
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    for (int stall = 1; stall < 260; stall++) begin
+      core_paused = 1'b0;
+      core_wait(3);
+      core_paused = 1'b1;
+      #(4 * RX_PERIOD_50G);
+      for (int p = 0; p < PORTS; p++) bench::push_rows(p, 1'b1, 0, -1, 0, 4, 1'b0);
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      #(3 * RX_PERIOD_50G);
+    end
+    core_paused = 1'b0;
+    core_wait(60);
+    for (int p = 0; p < PORTS; p++) bench::push_rows(p, 1'b1, 0, -1, 0, 0, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sent(p);
+      expect_count(p, FIFO_OVERFLOW, 260, 260);
+    end
+    finish_ports('1);
   endtask
 
   initial begin
@@ -966,6 +1082,7 @@ module fec_top_tb;
     cfg_rise_time = 0;
     reset_cycle = 0;
     cfg_edges = 0;
+    divider_edges = -1;
     scratch_model = '0;
     rst_n = 1'b1;
     rx_rst_n = '0;
@@ -1066,6 +1183,11 @@ module fec_top_tb;
     $readmemh("tests/cases/pool25/status.hex", status25);
     for (int i = 0; i < POOL_SIZE; i++)
       if (status50[i][4] || status25[i][4]) fail($sformatf("case pool has no valid status line %0d", i));
+    for (int k = 0; k < 4; k++) begin
+      if (!status50[dense_case(1'b1, k)][6] || !status25[dense_case(1'b0, k)][6]) fail("directed case moved in the pool");
+      if (status50[solver_failure_case(1'b1, k)] != 8'hA0 || status25[solver_failure_case(1'b0, k)] != 8'hA0)
+        fail("directed case moved in the pool");
+    end
   endtask
 
 endmodule

@@ -97,8 +97,9 @@ proc trim_leaves {clock step rounds {target ""} {block_latency {}}} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_of $values] $added]
 }
 
-# A chain of BUFx4 at the root of a branch, one a round, while the mean of
-# the branch's leaves lies more than half a step before the target.
+# A chain of BUFx4 at the root of a branch, as many as the mean of the
+# branch's leaves lies steps before the target, then measured again, up to
+# a number of rounds.
 proc delay_branch {clock root_net target step rounds {block_latency {}}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set branch {}
@@ -107,16 +108,20 @@ proc delay_branch {clock root_net target step rounds {block_latency {}}} {
     }
     if {![llength $branch]} { error "no leaves of $clock below $root_net" }
     set mean [mean_of $branch]
-    puts [format "clock branch: %s below %s, mean %.1f ps, target %.1f ps" $clock $root_net $mean $target]
-    if {$mean >= $target - $step / 2.0} return
-    set loads [get_pins -of_objects [get_nets $root_net] -filter "direction == input"]
-    set driver [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
+    set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+    puts [format "clock branch: %s below %s, mean %.1f ps, target %.1f ps, %d buffers" \
+      $clock $root_net $mean $target [expr {max($count, 0)}]]
+    if {$count <= 0} return
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $root_net] -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_branch_${clock}_$::trim_count -net_name clock_branch_${clock}_net_$::trim_count
-    incr ::trim_count
+    for {set i 0} {$i < $count} {incr i} {
+      set loads [get_pins -of_objects [get_nets $root_net] -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $root_net] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_branch_${clock}_$::trim_count -net_name clock_branch_${clock}_net_$::trim_count
+      incr ::trim_count
+    }
     detailed_placement
     estimate_parasitics -placement
   }

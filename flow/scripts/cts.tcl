@@ -37,18 +37,34 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 
 # Top: two core_clk branches
 # The partitions' flops sit some 400 ps behind their core_clk pins, so the
-# partitions get a branch of their own, and the top's registers another
-# that is delayed to meet them.
+# partitions get a branch of their own, built by hand below, and the top's
+# registers another, from the tree builder, that is delayed to meet them.
+# The partition pins are off the net while the tree is built, so that the
+# tree builder sees no macro latency to balance. The branches are split
+# after the tree is built, because the tree builder leaves alone a net that
+# a buffer of its list already drives.
 if {$design eq "fec_top"} {
-  set port_clock_pins [get_pins u_port*/core_clk]
-  set core_root [get_nets -of_objects [lindex $port_clock_pins 0]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $core_root -load_pins $port_clock_pins \
-    -buffer_name core_partition_root -net_name core_partition_clk
-  set register_pins [get_pins -of_objects $core_root -filter "direction == input"]
-  set register_pins [lsearch -all -inline -not -exact [lmap pin $register_pins {get_full_name $pin}] core_partition_root/A]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $core_root -load_pins [get_pins $register_pins] \
-    -buffer_name core_register_root -net_name core_register_clk
-  puts "cts: core_clk split into [llength $port_clock_pins] partition pins and [llength $register_pins] other loads"
+  set partition_clock_pins {}
+  set core_root ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fec_port"} continue
+    set iterm [$inst findITerm core_clk]
+    set core_root [[$iterm getNet] getName]
+    lappend partition_clock_pins $iterm
+    $iterm disconnect
+  }
+  puts "cts: [llength $partition_clock_pins] partition core_clk pins taken off $core_root"
+
+  # The clock mux that drives core_clk sits wherever placement left it,
+  # which cost 300 ps of wire from the west pin. It moves beside the pin.
+  set root_net [$block findNet $core_root]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+    [$iterm getInst] setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
+    puts "cts: clock mux [[$iterm getInst] getName] moved beside the core_clk pin"
+  }
+  detailed_placement
 }
 
 # Tree
@@ -63,6 +79,7 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 20 \
   -delay_buffer_derate 0 \
+  -no_insertion_delay \
   -repair_clock_nets
 
 set ::clock_tree_built 1
@@ -79,6 +96,78 @@ if {$design eq "fec_port"} {
   foreach clock {core_clk rx_clk} {
     trim_leaves $clock 20.0 12
   }
+}
+
+# Top: partition branch
+# The eight core_clk pins lie in one row on the partitions' north edges.
+# Pairs, quads and the whole row each get a BUFx12f at their midpoint, 2 um
+# above the pins, so that every pin sees the same three levels and wires.
+# The root net from the west is buffered every 100 um.
+proc clock_driver {name x y input_net} {
+  global block db
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc midpoint {first second} {
+  return [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] [lindex $first 1]]
+}
+
+if {$design eq "fec_top"} {
+  # Register branch root, ahead of the tree builder's root buffer
+  set register_loads [get_pins -of_objects [get_nets $core_root] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $core_root] -load_pins $register_loads \
+    -buffer_name core_register_root -net_name core_register_clk
+  set register_root_pin [get_pins -of_objects [get_nets $core_root] -filter "direction == input"]
+  set register_root [get_full_name [get_nets -of_objects \
+    [get_pins [get_full_name [get_cells -of_objects $register_root_pin]]/Y]]]
+
+  # Partition branch root
+  set core_root_net [$block findNet $core_root]
+  set driver_box [[lindex [lsearch -all -inline -not [lmap iterm [$core_root_net getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : "NULL"}}] NULL] 0] getBBox]
+  set partition_root_net [clock_driver core_partition_root [$driver_box xMin] [$driver_box yMin] $core_root_net]
+
+  set pins_by_x {}
+  foreach iterm $partition_clock_pins {
+    set box [$iterm getBBox]
+    lappend pins_by_x [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $dbu}] $iterm]
+  }
+  set pins_by_x [lsort -integer -index 0 $pins_by_x]
+  set level [lmap entry $pins_by_x {lrange $entry 0 1}]
+  set loads [lmap entry $pins_by_x {list [lindex $entry 2]}]
+  while {[llength $level] > 1} {
+    set next_level {}
+    set next_loads {}
+    for {set i 0} {$i < [llength $level]} {incr i 2} {
+      set place [midpoint [lindex $level $i] [lindex $level [expr {$i + 1}]]]
+      lappend next_level $place
+      lappend next_loads [list [lindex $loads $i] [lindex $loads [expr {$i + 1}]] $place]
+    }
+    set level $next_level
+    set loads $next_loads
+  }
+  # loads now nests the row: {left right place}, down to the pins
+  proc build_branch {node input_net name} {
+    if {[llength $node] == 1} {
+      [lindex $node 0] connect $input_net
+      return
+    }
+    lassign $node left right place
+    set net [clock_driver $name {*}$place $input_net]
+    build_branch $left $net ${name}_0
+    build_branch $right $net ${name}_1
+  }
+  build_branch [lindex $loads 0] $partition_root_net core_partition_tree
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 100
+  estimate_parasitics -placement
 }
 
 # Top: core_clk and cfg_clk to the partitions' flops
@@ -106,18 +195,20 @@ if {$design eq "fec_top"} {
   set block_latency [dict create fec_port/core_clk [model_latency $lib core_clk]]
   puts "cts: partition core_clk insertion [dict get $block_latency fec_port/core_clk] ps"
   set cfg_root [get_full_name [get_nets -of_objects [get_property [get_clocks cfg_clk] sources]]]
-  set ::branch_roots [dict create core_partition_clk 1 core_register_clk 1 $cfg_root 1]
+  set partition_root core_partition_root_net
+  set ::branch_roots [dict create $partition_root 1 $register_root 1 $cfg_root 1]
 
   set partition_leaves {}
   dict for {net mean} [leaf_arrivals core_clk $block_latency] {
-    if {[branch_of $net] eq "core_partition_clk"} { lappend partition_leaves $mean }
+    if {[branch_of $net] eq $partition_root} { lappend partition_leaves $mean }
   }
+  if {[llength $partition_leaves] != 4} { error "found [llength $partition_leaves] pairs of partition pins, not 4" }
   set target [expr {max(570.0, [tcl::mathfunc::max {*}$partition_leaves])}]
-  delay_branch core_clk core_partition_clk $target 24.0 12 $block_latency
-  delay_branch core_clk core_register_clk $target 24.0 30 $block_latency
-  trim_leaves core_clk 24.0 12 $target $block_latency
-  delay_branch cfg_clk $cfg_root $target 24.0 30
-  trim_leaves cfg_clk 24.0 12 $target
+  delay_branch core_clk $partition_root $target 20.0 3 $block_latency
+  delay_branch core_clk $register_root $target 20.0 3 $block_latency
+  trim_leaves core_clk 20.0 12 $target $block_latency
+  delay_branch cfg_clk $cfg_root $target 20.0 3
+  trim_leaves cfg_clk 20.0 12 $target
 }
 
 # SRAM clock pins back on the tree

@@ -52,11 +52,11 @@ foreach inst [$block getInsts] {
 # Outline
 # Utilization is standard cells and taps over the rows, and the rows stop at
 # every macro and its keep-out, so the rows are sized first. The synthesized
-# area grows by the scan flops (summed exactly above) and then by 15% for
-# setup repair (5%, of which timing-driven placement takes about 3%), the
-# clock tree (2%) and hold buffers (8%, the specification's ceiling).
+# area grows by the scan flops (summed exactly above) and then by 8%, as
+# measured through the clock tree stage of the first routed run: repair in
+# placement 2%, the tree and its leaf trim 2.5%, hold buffers 3.5%.
 set utilization 0.56
-set growth 0.15
+set growth 0.08
 set final_area [expr {($cell_area + $scan_growth) * (1.0 + $growth)}]
 
 # Keep-outs on the macro sides that face no pins, none on the pin edge
