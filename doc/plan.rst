@@ -539,6 +539,31 @@ drives ``cfg_clk_out`` through a buffer. Each partition muxes scan_clk into its
 rx clock root, so in scan mode a partition sees scan_clk on its
 ``core_clk`` and ``scan_clk`` ports.
 
+Clock trees
+-----------
+
+In a partition the tree builder makes the trees from LVT buffers (BUFx4 to
+BUFx12f), in clusters of up to 20 sinks within 20 um, with the SRAM clock pins
+taken off first. Its own balancing across the 16 clock gates puts delay chains
+on some branches that overshoot by up to 190 ps, so the built tree is trimmed.
+Each leaf net whose registers' mean arrival at SS lies more than 10 ps before
+the clock's latest leaf gets a BUFx4 ahead of its leaf buffer, one a round, with
+legal placement and fresh timing between rounds. Each SRAM clock pin then gets a
+BUFx4 of its own beside the pin, fed from the net ahead of the nearest leaf
+buffer, so the macro is clocked about one buffer early and its wire loads no
+register leaf.
+
+At the top, the clock mux of ``clock_ctrl`` stands beside the ``core_clk`` pin.
+The eight partition pins hang on a hand-built tree of BUFx12f in three levels
+(pairs, quads and the whole row, each buffer at the midpoint of its loads, 2 um
+above the pins), so every pin sees the same levels and wire lengths. The top's
+registers hang on the tree builder's tree, which is delayed by a chain of BUFx4
+at its root and trimmed leaf by leaf to the mean arrival of the partitions'
+flops. A partition counts with the mean of its timing model's clock tree path.
+The cfg tree starts at the divider's buffer and is delayed to the same time.
+The aim is 570 ps, the middle of the window, or the partitions' own arrival if
+that is later.
+
 cfg_clk rises on a core_clk rising edge. The paths between cfg_clk and core_clk
 are synchronous and timed in full. A pulse of one cfg_clk cycle lasts two
 core_clk cycles, so it is converted by an edge detect or a toggle where it
@@ -635,6 +660,45 @@ the core_clk flops through a lockup latch. The top joins the 32 partition chains
 in pairs and spreads the top's flops over the resulting 16 chains. No chain ends on
 the first stage of a synchronizer. The chains are stitched after placement, so
 ``scan_in`` is unused and ``scan_out`` is tied to 0 in the RTL.
+
+The flow swaps every DFFHQN for the SDFH of the same drive before placement and
+stitches the chains by location after global placement. In a partition the core
+flops are split into four bands by height and the rx flops into four by width,
+and chain j runs ``scan_in[j]``, rx band j, a DLLx1 lockup latch clocked by the
+last rx flop's clock, core band j, ``scan_out[j]``, each band in a serpentine of
+5.4 um rows. At the top, chain k = 4m + j runs ``scan_in[k]``, chain j of
+partitions 2m and 2m + 1, then the top's own flops of the k-th sixteenth by x,
+core_clk flops before cfg_clk flops, to ``scan_out[k]``. A lockup latch goes
+wherever a chain changes clock domain, including between two partitions. The
+flow writes the chain order to ``scan_chains.txt`` in the level's build folder.
+
+.. list-table:: Chains of the first routed run
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches
+   * - fec_port
+     - 4
+     - 1391 to 1392
+     - 4
+   * - fec_top
+     - 16
+     - about 236 of the top's own, plus two partition chains
+     - 19
+
+Every SDFH inverts (only QN is available), so a chain of n flops gives its
+input back after n shift cycles, inverted when n is odd. The shift test holds
+``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``rx_rst_n`` at 1, the
+functional clocks and inputs at 0 and ``cfg_rate`` at 1, and in the partition
+drives ``core_clk`` and ``scan_clk`` from the tester clock.
+
+In shift mode the synchronizers' first stages see the other domain's flops on
+one clock, through trees about 200 ps apart. Their D pins carry nothing while
+``scan_en`` is high, so the shift constraints do not check their hold. Scan
+paths into the partitions and out of the top carry nothing in functional mode
+and are not timed there.
 
 Clock gates (``clock_gate``, an ICGx1_ASAP7_75t_L) sit in every domain, with
 ``scan_en`` on their test enable. In scan mode each reset synchronizer passes

@@ -97,49 +97,59 @@ proc trim_leaves {clock step rounds {target ""} {block_latency {}}} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_of $values] $added]
 }
 
-# A chain of BUFx4 at the root of a branch, as many as the mean of the
-# branch's leaves lies steps before the target, then measured again, up to
-# a number of rounds.
-proc delay_branch {clock root_net target step rounds {block_latency {}}} {
-  for {set round 0} {$round < $rounds} {incr round} {
-    set branch {}
-    dict for {net mean} [leaf_arrivals $clock $block_latency] {
-      if {[branch_of $net] eq $root_net} { lappend branch $mean }
-    }
-    if {![llength $branch]} { error "no leaves of $clock below $root_net" }
-    set mean [mean_of $branch]
-    set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
-    puts [format "clock branch: %s below %s, mean %.1f ps, target %.1f ps, %d buffers" \
-      $clock $root_net $mean $target [expr {max($count, 0)}]]
-    if {$count <= 0} return
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set i 0} {$i < $count} {incr i} {
-      set loads [get_pins -of_objects [get_nets $root_net] -filter "direction == input"]
+# A chain of BUFx4 ahead of the root buffer of a branch. Buffers go in one
+# at a time, timed in place, until the mean of the branch's leaves comes
+# within half a step of the target. The chain is then legalized and timed
+# again, and a second pass tops it up.
+proc branch_mean {clock root_net block_latency} {
+  set branch {}
+  dict for {net mean} [leaf_arrivals $clock $block_latency] {
+    if {[branch_of $net] eq $root_net} { lappend branch $mean }
+  }
+  if {![llength $branch]} { error "no leaves of $clock below $root_net" }
+  return [mean_of $branch]
+}
+
+proc delay_branch {clock root_net target step limit {block_latency {}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  foreach pass {0 1} {
+    while {$added < $limit} {
+      set mean [branch_mean $clock $root_net $block_latency]
+      if {$mean >= $target - $step / 2.0} break
+      # In front of the branch's root buffer, which keeps driving the branch
       set driver [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $root_net] -load_pins $loads \
+      set root_cell [get_cells -of_objects $driver]
+      set root_input [get_pins [get_full_name $root_cell]/A]
+      lassign [[sta::sta_to_db_inst $root_cell] getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $root_input] -load_pins $root_input \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_branch_${clock}_$::trim_count -net_name clock_branch_${clock}_net_$::trim_count
       incr ::trim_count
+      incr added
+      estimate_parasitics -placement
     }
     detailed_placement
     estimate_parasitics -placement
   }
+  puts [format "clock branch: %s below %s, mean %.1f ps, target %.1f ps, %d buffers" \
+    $clock $root_net [branch_mean $clock $root_net $block_latency] $target $added]
 }
 
-# The branch root above a leaf: the first net up the tree that one of the
-# named branch roots is, else empty
-proc branch_of {net} {
-  set current $net
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[dict exists $::branch_roots $current]} { return $current }
-    set driver [get_pins -quiet -of_objects [get_nets $current] -filter "direction == output"]
-    if {[llength $driver] != 1} { return "" }
-    set cell [get_cells -of_objects $driver]
-    set input [get_pins -quiet [get_full_name $cell]/A]
-    if {![llength $input]} { set input [get_pins -quiet [get_full_name $cell]/CLK] }
-    if {[llength $input] != 1} { return "" }
-    set current [get_full_name [get_nets -of_objects $input]]
+# The branch root above a leaf: the first of the named branch roots that
+# the clock passes on its way up to the leaf, else empty
+proc branch_of {net {depth 0}} {
+  if {[dict exists $::branch_roots $net]} { return $net }
+  if {$depth > 64} { return "" }
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  set cell [get_cells -of_objects $driver]
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set input_net [get_nets -quiet -of_objects $input]
+    if {![llength $input_net]} continue
+    if {![sta::is_clock $input]} continue
+    set found [branch_of [get_full_name $input_net] [expr {$depth + 1}]]
+    if {$found ne ""} { return $found }
   }
   return ""
 }

@@ -54,17 +54,6 @@ if {$design eq "fec_top"} {
     $iterm disconnect
   }
   puts "cts: [llength $partition_clock_pins] partition core_clk pins taken off $core_root"
-
-  # The clock mux that drives core_clk sits wherever placement left it,
-  # which cost 300 ps of wire from the west pin. It moves beside the pin.
-  set root_net [$block findNet $core_root]
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-    [$iterm getInst] setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
-    puts "cts: clock mux [[$iterm getInst] getName] moved beside the core_clk pin"
-  }
-  detailed_placement
 }
 
 # Tree
@@ -102,7 +91,8 @@ if {$design eq "fec_port"} {
 # The eight core_clk pins lie in one row on the partitions' north edges.
 # Pairs, quads and the whole row each get a BUFx12f at their midpoint, 2 um
 # above the pins, so that every pin sees the same three levels and wires.
-# The root net from the west is buffered every 100 um.
+# Long nets of the branch are buffered every 150 um, which gave the least
+# delay a micron at SS.
 proc clock_driver {name x y input_net} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
@@ -166,7 +156,8 @@ if {$design eq "fec_top"} {
   }
   build_branch [lindex $loads 0] $partition_root_net core_partition_tree
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 100
+  repair_clock_nets -max_wire_length 150
+  detailed_placement
   estimate_parasitics -placement
 }
 
@@ -204,10 +195,10 @@ if {$design eq "fec_top"} {
   }
   if {[llength $partition_leaves] != 4} { error "found [llength $partition_leaves] pairs of partition pins, not 4" }
   set target [expr {max(570.0, [tcl::mathfunc::max {*}$partition_leaves])}]
-  delay_branch core_clk $partition_root $target 20.0 3 $block_latency
-  delay_branch core_clk $register_root $target 20.0 3 $block_latency
+  delay_branch core_clk $partition_root $target 26.0 20 $block_latency
+  delay_branch core_clk $register_root $target 26.0 30 $block_latency
   trim_leaves core_clk 20.0 12 $target $block_latency
-  delay_branch cfg_clk $cfg_root $target 20.0 3
+  delay_branch cfg_clk $cfg_root $target 26.0 30
   trim_leaves cfg_clk 20.0 12 $target
 }
 

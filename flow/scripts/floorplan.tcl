@@ -110,8 +110,15 @@ set core_y1 [$core yMax]
 set site [expr {round($site_width * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
 
+# The macros' pins are on M4, and a pin off the M4 track grid leaves the
+# router patching its access, which stalled detailed routing at some 2,000
+# violations with 420 such pins. Each macro moves down to put its pins on
+# the tracks.
+set m4_tracks [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+
 proc place_macro_at {inst side y} {
-  global core_x0 core_x1 site
+  global core_x0 core_x1 site track_origin track_step
   set width [[$inst getMaster] getWidth]
   if {$side eq "west"} {
     $inst setOrient MY
@@ -121,6 +128,13 @@ proc place_macro_at {inst side y} {
     set x [expr {$core_x0 + (($core_x1 - $width - $core_x0) / $site) * $site}]
   }
   $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+    $inst setLocation $x [expr {$y - $offset}]
+    break
+  }
   $inst setPlacementStatus FIRM
 }
 

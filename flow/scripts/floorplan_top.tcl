@@ -50,9 +50,13 @@ set memory_height [microns [$memory_master getHeight]]
 set channel 8.0
 set south 4.32
 set margin 2.16
-set core_width [expr {ceil((8 * $port_width + 7 * $channel) / 0.432) * 0.432}]
+# Partition origins step by a multiple of 0.432 um, which lies on both the
+# site grid and the 48 nm track grid, so the channel comes out a little over
+# 8 um.
+set port_step [expr {ceil(($port_width + $channel) / 0.432) * 0.432}]
+set core_width [expr {ceil((7 * $port_step + $port_width) / 0.432) * 0.432}]
 set row_area [expr {$cell_area * 1.15 / 0.56}]
-set channel_area [expr {7 * $channel * $port_height}]
+set channel_area [expr {7 * ($port_step - $port_width) * $port_height}]
 set strip [expr {max(($row_area - $channel_area) / $core_width, $memory_height + 2 * 2.16)}]
 set core_height [expr {ceil(($south + $port_height + $strip) / 0.54) * 0.54}]
 puts [format "outline: top cells %.1f um2, rows %.1f um2, strip %.2f um, core %.3f x %.3f um" \
@@ -62,13 +66,17 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
+set m4_tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
 
 # Partitions
 # One row along the south edge in port order, each on the site and row grid
 set core [$block getCoreArea]
 set site [expr {round(0.054 * $dbu)}]
 set row [expr {round(0.27 * $dbu)}]
-set pitch [expr {round(($port_width + $channel) / 0.054) * $site}]
+# Every partition's origin lies on the M4 and M5 track grid (48 nm) as well
+# as on the site grid, so that its pins meet the top's tracks.
+set pitch [expr {round($port_step * $dbu)}]
 set port_y [expr {[$core yMin] + (round($south * $dbu) / $row) * $row}]
 set column 0
 foreach inst $partitions {
@@ -88,6 +96,14 @@ foreach inst $memories {
   set x [expr {[$core xMin] + (($centre - [$memory_master getWidth] - [$core xMin]) / $site) * $site}]
   $inst setOrient MY
   $inst setLocation $x $memory_y
+  # Pins onto the M4 tracks, as in the partition
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+    $inst setLocation $x [expr {$memory_y - $offset}]
+    break
+  }
   $inst setPlacementStatus FIRM
   incr column
 }

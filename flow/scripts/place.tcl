@@ -48,6 +48,24 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $scan_flops] flops swapped to SDFH"
 global_connect
 
+# Clock root of the top
+# The mux that selects scan_clk for core_clk stands beside the core_clk pin
+# and stays there, so that no placement stretches the clock's way in. Left
+# free, it landed 300 ps of buffered wire away from the pin.
+if {$design eq "fec_top"} {
+  set root_net [[[$block findInst u_port0] findITerm core_clk] getNet]
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set mux [$iterm getInst]
+    $mux setLocation [expr {[$core_box xMin] + 4 * [$block getDbUnitsPerMicron]}] \
+      [expr {([$pin_box yMin] / 270) * 270}]
+    $mux setPlacementStatus FIRM
+    puts "place: clock mux [$mux getName] fixed beside the core_clk pin"
+  }
+}
+
 # Global placement
 # SI stays open here, so that the chains do not pull the flops together.
 # Timing-driven placement keeps the buffers it adds, so scan_en is kept from
