@@ -73,8 +73,10 @@ set_output_delay {*}$core_clock -max [budget 0.60 $core_period] [get_ports scan_
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Resets
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$rx_clock 0 [get_ports rx_rst_n]
+# They are asynchronous, so their delay counts from the clock edge at the
+# pin, not from the registers' mean arrival.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 # Both resets are asynchronous and enter through reset synchronizers. Bound
 # the wire to them by one period of the domain they reset, with no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period

@@ -14,7 +14,8 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # cfg_clk is defined on the clock buffer that follows the divider register in
 # clock_ctrl, found as the kit buffer there whose input comes from a register
-# through inverters or buffers only (synthesis leaves an inverter behind QN).
+# through inverters or buffers only (synthesis leaves an inverter behind QN,
+# and the clock tree stage puts a delay chain there).
 # The register's own output would stop the tree builder.
 set register_outputs {}
 foreach pin [all_registers -output_pins] {
@@ -23,7 +24,7 @@ foreach pin [all_registers -output_pins] {
 set divider_buffer {}
 foreach buffer [get_cells -filter "ref_name == BUFx4_ASAP7_75t_L" u_clock_ctrl.*] {
   set cell $buffer
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     if {[llength $inputs] != 1} break
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
@@ -43,8 +44,14 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $
 set_clock_uncertainty -setup 56.471 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
-# Forwarded to the control fabric, which clocks the AXI ports with it
-create_generated_clock -name cfg_clk_out -source $cfg_root_pin -master_clock cfg_clk -divide_by 1 \
+# Forwarded to the control fabric, which clocks the AXI ports with it. The
+# source is the buffer that drives the pin, since a generated clock's latency
+# counts only up to its source pin, and the pin's buffer hangs on a cfg leaf.
+set forward_pin [get_pins -of_objects [get_nets cfg_clk_out] -filter "direction == output"]
+if {[llength $forward_pin] != 1} {
+  error "expected one driver of cfg_clk_out, found [llength $forward_pin]"
+}
+create_generated_clock -name cfg_clk_out -source $forward_pin -master_clock cfg_clk -divide_by 1 \
   [get_ports cfg_clk_out]
 set_clock_uncertainty -setup 56.471 [get_clocks cfg_clk_out]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk_out]
@@ -117,11 +124,16 @@ set_output_delay {*}$core_clock 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 set_false_path -through [get_pins u_port*/scan_in*]
+# The lockup latches that the flow puts where a chain changes clock carry
+# data only in shift mode. Before the chains are stitched there are none.
+set_false_path -from [get_cells -quiet scan_lockup_*]
 
 # Resets
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# They are asynchronous, so their delay counts from the clock edge at the
+# pin, not from the registers' mean arrival.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
 for {set port 0} {$port < 8} {incr port} {
-  set_input_delay {*}[at_mean_arrival rx_clk_$port] 0 [get_ports "rx_rst_n\[$port\]"]
+  set_input_delay -clock rx_clk_$port 0 [get_ports "rx_rst_n\[$port\]"]
 }
 # Both resets are asynchronous and enter through reset synchronizers, the
 # partitions' included. Bound the wire to them by one period of the domain

@@ -2,14 +2,16 @@
 
 set ::trim_count 0
 set ::sink_pins {}
+set ::trim_skip {}
 
 # Mean SS arrival of the sinks on each leaf net of a clock, in ps. A sink
-# is a register clock pin, or the clock pin of a hardened block, which
+# is the clock pin of a register or lockup latch, or of a hardened block, which
 # counts with the block's own mean insertion (block_latency: pin name to
-# ps). SRAM clock pins are no sinks here.
+# ps). SRAM clock pins, and the pins named in trim_skip, are no sinks here.
 proc leaf_arrivals {clock {block_latency {}}} {
   set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[dict exists $::trim_skip [get_full_name $pin]]} continue
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     set offset 0.0
     if {[$master isBlock]} {
@@ -110,17 +112,23 @@ proc branch_mean {clock root_net block_latency} {
   return [mean_of $branch]
 }
 
-proc delay_branch {clock root_net target step limit {block_latency {}}} {
+proc delay_branch {clock root_net target step limit {block_latency {}} {input_pin ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
   foreach pass {0 1} {
     while {$added < $limit} {
       set mean [branch_mean $clock $root_net $block_latency]
       if {$mean >= $target - $step / 2.0} break
-      # In front of the branch's root buffer, which keeps driving the branch
-      set driver [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
-      set root_cell [get_cells -of_objects $driver]
-      set root_input [get_pins [get_full_name $root_cell]/A]
+      # In front of the branch's root buffer, which keeps driving the branch,
+      # or of the pin given
+      if {$input_pin eq ""} {
+        set driver [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
+        set root_cell [get_cells -of_objects $driver]
+        set root_input [get_pins [get_full_name $root_cell]/A]
+      } else {
+        set root_input [get_pins $input_pin]
+        set root_cell [get_cells -of_objects $root_input]
+      }
       lassign [[sta::sta_to_db_inst $root_cell] getLocation] x y
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $root_input] -load_pins $root_input \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

@@ -54,6 +54,23 @@ if {$design eq "fec_top"} {
     $iterm disconnect
   }
   puts "cts: [llength $partition_clock_pins] partition core_clk pins taken off $core_root"
+
+  # The cfg_clk divider comes off the tree too, and hangs on the core root
+  # after it: the cfg tree must reach the core flops' late arrival within
+  # 420 ps of the divider's buffer, so it starts early and the divider's
+  # clock is delayed until the cfg flops meet the core flops. A chain
+  # after the divider instead left its D input 166 ps short of setup.
+  set cell [get_cells -of_objects [get_property [get_clocks cfg_clk] sources]]
+  set divider_clock ""
+  for {set depth 0} {$depth < 8 && $divider_clock eq ""} {incr depth} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    set divider_clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$divider_clock eq "NULL"} { set divider_clock "" }
+  }
+  if {$divider_clock eq ""} { error "the cfg_clk divider register was not found" }
+  $divider_clock disconnect
+  puts "cts: divider [[$divider_clock getInst] getName] taken off the tree"
 }
 
 # Tree
@@ -155,6 +172,8 @@ if {$design eq "fec_top"} {
     build_branch $right $net ${name}_1
   }
   build_branch [lindex $loads 0] $partition_root_net core_partition_tree
+  $divider_clock connect $core_root_net
+  dict set ::trim_skip [[$divider_clock getInst] getName]/CLK 1
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 150
   detailed_placement
@@ -165,8 +184,8 @@ if {$design eq "fec_top"} {
 # The partitions' flops are aimed at 570 ps from the core_clk pin, the
 # middle of the insertion window, or later if the partition branch cannot
 # be that early. A partition counts with the mean of its model's clock
-# tree path. The top's core and cfg registers are delayed to the same
-# time, the cfg tree from the divider's buffer.
+# tree path. The top's core registers are delayed to the same time, and
+# so is the cfg tree, by a chain in front of the divider's clock pin.
 proc model_latency {lib pin} {
   set text [read [set channel [open $lib]]]
   close $channel
@@ -198,8 +217,36 @@ if {$design eq "fec_top"} {
   delay_branch core_clk $partition_root $target 26.0 20 $block_latency
   delay_branch core_clk $register_root $target 26.0 30 $block_latency
   trim_leaves core_clk 20.0 12 $target $block_latency
-  delay_branch cfg_clk $cfg_root $target 26.0 30
+  delay_branch cfg_clk $cfg_root $target 26.0 40 {} [[$divider_clock getInst] getName]/CLK
   trim_leaves cfg_clk 20.0 12 $target
+
+  # Forwarded clock
+  # The control fabric clocks the AXI ports with cfg_clk_out, so it leaves
+  # from the cfg leaf nearest its pin and reaches the pin about when the cfg
+  # flops see their edge. From the cfg root it came 500 ps early, which read
+  # as a 460 ps hold miss on every AXI input.
+  set out_net [[$block findBTerm cfg_clk_out] getNet]
+  set forward ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { set forward [$iterm getInst] }
+  }
+  if {$forward eq ""} { error "cfg_clk_out has no driver" }
+  set pin_box [[lindex [[$block findBTerm cfg_clk_out] getBPins] 0] getBBox]
+  set nearest ""
+  dict for {net mean} [leaf_arrivals cfg_clk] {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  set forward_input [$forward findITerm A]
+  $forward_input disconnect
+  $forward_input connect [$block findNet $nearest]
+  puts "cts: cfg_clk_out driven by [$forward getName] from $nearest"
+  estimate_parasitics -placement
 }
 
 # SRAM clock pins back on the tree
@@ -279,7 +326,11 @@ report_clock_min_period >> $report
 # inside a partition 4 to 6 ps worse than the partition alone. Most hold
 # buffers go on scan shift paths between neighbours of a chain.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+# Hold repair stops with an error at its buffer limit. What it leaves is
+# reported below and repaired again after global route.
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

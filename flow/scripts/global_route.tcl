@@ -22,7 +22,9 @@ global_route -congestion_iterations 60 \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
+  puts "global route: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 6_congestion_repair.rpt]
