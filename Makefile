@@ -4,8 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 4
 BUILD := build
+# KLayout's Python module, for streaming and pictures
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all model cases bench coverage mutants checks early ci picture-port clean
+.PHONY: all model cases bench coverage mutants checks early ci pictures clean
 
 all: ci
 
@@ -86,12 +88,12 @@ signoff-checks: check-layout checks
 # Hand-off views of both levels
 handoff: $(PORT_DIR)/final.gds views-port $(TOP_DIR)/final.gds
 
-# Layout picture of the placed partition for the README
-KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-picture-port: $(PORT_DIR)/4_place.odb
-	PICTURE_DB=$(PORT_DIR)/4_place.odb PICTURE_DEF=$(PORT_DIR)/4_place.def \
-	  $(OPENROAD) -exit -no_init flow/scripts/write_def.tcl
-	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(PORT_DIR)/4_place.def doc/images/fec_port_place.png
+# Layout pictures of both routed levels for the README
+.PHONY: pictures
+pictures: $(PORT_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(PORT_DIR)/final.def doc/images/fec_port_route.png 300 560
+	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(TOP_DIR)/final.def doc/images/fec_top_route.png 1200 340 \
+	  $(PORT_DIR)/fec_port.lef
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/checks

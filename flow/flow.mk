@@ -58,9 +58,15 @@ $(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SC
 $(PORT_DIR)/6_grt.odb: $(PORT_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
-$(PORT_DIR)/final.odb: $(PORT_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 	$(PORT_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(PORT_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+$(PORT_DIR)/7_eco.odb: $(PORT_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
+	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl
+	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # GDS through KLayout. The SRAM macros of the kit have an abstract only.
 KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -76,7 +82,7 @@ KIT_GDS = $(KIT_GDS_DIR)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS_DIR)/asap7sc7p5t
 gds-port: $(PORT_DIR)/final.gds
 $(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/stream_gds.py
 	$(STREAM_GDS) --def $(PORT_DIR)/final.def --top fec_port --lef $(KIT_LEFS) --gds $(KIT_GDS) \
-	  --out $@ > $(PORT_DIR)/logs/8_gds.log 2>&1
+	  --out $@ > $(PORT_DIR)/logs/9_gds.log 2>&1
 
 # Views for the top from the routed partition, one corner a session
 .PHONY: views-port
@@ -155,13 +161,19 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRI
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 	$(TOP_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
+
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(FLOW_SCRIPTS)/stream_gds.py
 	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \
-	  --gds $(KIT_GDS) $(PORT_DIR)/final.gds --out $@ > $(TOP_DIR)/logs/8_gds.log 2>&1
+	  --gds $(KIT_GDS) $(PORT_DIR)/final.gds --out $@ > $(TOP_DIR)/logs/9_gds.log 2>&1
 
 # Bump feed points of the top for the drop analysis, committed
 power-feed: $(TOP_DIR)/3_pdn.odb

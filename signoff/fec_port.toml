@@ -93,3 +93,9 @@ reason = "Gray-coded FIFO pointers, one bit changes for each write or read; synt
 scheme = "synchroniser"
 from = ["u_rx_fifo.request*", "u_rx_fifo.acknowledge*", "u_rx_reset_sync.held*"]
 reason = "four-phase reset handshake of the input FIFO and the rx side's reset state"
+
+# Lockup latches that the flow puts where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, transparent while the launching clock is low, so that the next domain captures half a cycle after the launch in shift mode"

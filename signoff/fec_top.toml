@@ -44,3 +44,9 @@ lib = { slow = "build/fec_port/fec_port_slow.lib", typical = "build/fec_port/fec
 name = ["lane_data*", "lane_valid*", "s_axi_*"]
 modes = ["shift"]
 output_pct = [0.0, 50.0]
+
+# Lockup latches that the flow puts where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, transparent while the launching clock is low, so that the next domain captures half a cycle after the launch in shift mode"

@@ -1,4 +1,4 @@
-# Detailed route of either level, then antennas and fill
+# Detailed route of either level, then antennas
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 6_grt.odb] {SS FF}
@@ -17,12 +17,3 @@ for {set round 0} {$round < 2} {incr round} {
 check_antennas -report_file [file join $report_dir 7_antennas.rpt]
 
 write_db [file join $build_dir 7_route.odb]
-
-# Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-write_db [file join $build_dir final.odb]
-write_def [file join $build_dir final.def]
-write_verilog [file join $build_dir final.v]
-write_verilog -include_pwr_gnd [file join $build_dir final_power.v]

@@ -1,0 +1,14 @@
+# Fill of either level and the routed views: database, DEF and netlists
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage [file join $build_dir 7_eco.odb]
+
+# Fill in both flavors, since a gap may sit between cells of either
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db [file join $build_dir final.odb]
+write_def [file join $build_dir final.def]
+write_verilog [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_power.v]
