@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS (WC libraries)
-with OCV derates and setup uncertainty, before the clock tree (ideal clocks).
-Area is the placed standard-cell area. Hold, overflow and DRC are not measured
-before routing.
+with OCV derates and setup uncertainty; before the clock tree the clocks are
+ideal, and hold is the worst over SS and FF from the clock tree on. Area is the
+standard-cell area. Figures of routed runs come from the sign-off command's
+run on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +82,53 @@ before routing.
      - not run
      - not run
      - 154,571 (with the partitions)
+   * - port-cts-1
+     - fec_port
+     - clock tree
+     - 0
+     - 0
+     - +14.8 (4,727 hold buffers)
+     - not run
+     - not run
+     - 9,519 with macros
+   * - port-route-1
+     - fec_port
+     - detailed route, stopped
+     - 0 at global route
+     - 0
+     - -1.0 at global route
+     - 0
+     - 2,012 after 10 iterations
+     - 9,571 with macros
+   * - port-cts-2, port-cts-3
+     - fec_port
+     - clock tree (trial)
+     - 0
+     - 0
+     - +7.8, +6.9 (2,727 and 2,701 hold buffers)
+     - not run
+     - not run
+     - 9,444 with macros
+   * - port-route-2
+     - fec_port
+     - sign-off
+     - +14.3
+     - 0
+     - -1.2 (one SI endpoint at FF)
+     - 0
+     - 0 (router and deck)
+     - 8,680 (55.95% utilization)
 
 Records:
+
+* ``partition-clock-tree.rst``: the tree builder's delay chains, the leaf
+  trim and the buffered SRAM clock pins (port-cts-1 to port-cts-3).
+* ``partition-routing.rst``: detailed routing that stalled on off-grid SRAM
+  pins, and the move onto the M4 tracks (port-route-1, port-route-2).
+* ``top-clock-tree.rst``: the top's partition branch, the clock mux beside its
+  pin, the cfg divider and the forwarded clock.
+* ``first-full-pass.rst``: both levels through sign-off, the ECO stage and the
+  project's own checks.
 
 * ``first-synthesis-and-placement.rst``: size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.

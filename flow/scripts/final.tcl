@@ -1,7 +1,9 @@
 # Fill of either level and the routed views: database, DEF and netlists
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage [file join $build_dir 7_eco.odb]
+# From the ECO stage, or straight from routing where FINAL_FROM says so
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_eco"}]
+load_stage [file join $build_dir $from.odb]
 
 # Fill in both flavors, since a gap may sit between cells of either
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
