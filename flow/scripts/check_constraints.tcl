@@ -67,11 +67,12 @@ if {[string trim $setup_report] ne ""} {
 
 # Macros
 # Legal means placed and fixed, N or FN only (the pins are on one edge and
-# rotation is not allowed), on the site and row grid of the core, inside the
-# core, and clear of every other macro.
+# rotation is not allowed), on the site grid of the core with the pins on the
+# M4 tracks, inside the core, and clear of every other macro.
 set core [$block getCoreArea]
 set site_width 54
-set row_height 270
+set m4_tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -88,8 +89,16 @@ foreach inst $macros {
   if {[$inst getOrient] ni {R0 MY}} {
     fail "$name is placed [$inst getOrient], only N (R0) or FN (MY) is allowed"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-    fail "$name at ([$box xMin], [$box yMin]) is off the site and row grid"
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    fail "$name at ([$box xMin], [$box yMin]) is off the site grid"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step} {
+      fail "$name has [[$iterm getMTerm] getName] off the M4 track grid"
+    }
+    break
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
