@@ -23,10 +23,10 @@ proc area_um2 {box} {
 # Utilization
 # The specification's utilization counts standard cells and taps over the
 # core less the macros and their keep-outs, which is the row area, and holds
-# it to 56% +/- 1 on the final layout. Before the clock tree, what the floorplan reserves
-# beyond placement is added to the cells: the tree (2%), hold buffers (8%)
-# and the setup repair after the tree (2%). Timing-driven placement has
-# already spent the other 3% of its 15%.
+# it to 56% +/- 1 on the final layout. Before the clock tree, the growth
+# still to come is added to the cells: 5.5%, as measured from placement to
+# the final layout of run port-route-2 (the tree and its trim, hold buffers
+# and the repair after the tree).
 set cell_area 0.0
 set tap_area 0.0
 set clock_buffers 0
@@ -46,7 +46,7 @@ set row_area 0.0
 foreach row [$block getRows] {
   set row_area [expr {$row_area + [area_um2 [$row getBBox]]}]
 }
-set reserve [expr {$clock_buffers ? 0.0 : 0.12}]
+set reserve [expr {$clock_buffers ? 0.0 : 0.055}]
 set utilization [expr {100.0 * ($cell_area + $tap_area) / $row_area}]
 set projected [expr {100.0 * ($cell_area * (1.0 + $reserve) + $tap_area) / $row_area}]
 puts [format "utilization: %.1f um2 of cells and %.1f um2 of taps over %.1f um2 of rows, %.2f%%, %.2f%% with %.0f%% reserved" \
