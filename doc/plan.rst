@@ -611,13 +611,6 @@ synchronized ``rst_n`` or the registered ``cfg_reset`` is asserted.
      - Registers, counters and the other ports
      - one write to set it and a later one to clear it
 
-The top's eight columns (elastic store, counters and their configuration
-pipeline) take the core reset through a chain of registers along the row of
-columns, because a single reset net would cross 860 um and some 3,000 loads in
-one cycle. Column i therefore enters and leaves reset i + 1 core_clk cycles
-after the rest of the top. The minimum length of ``rst_n`` covers the eight
-cycles.
-
 The FIFO is reset as one unit. Each side's reset crosses to the other through a
 synchronizer, both pointers are held at zero while either side is in reset, and
 no row is written or read meanwhile. The core side leaves its FIFO hold only

@@ -113,8 +113,9 @@ clean-port:
 
 # Top
 TOP_BUILD ?= $(BUILD)/fec_top
-# The partition enters as its Liberty model, so its own source stays out
-TOP_VERILOG ?= $(filter-out %/fec_port.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+# The partition stays a black box (SYNTH_BLACKBOXES), so its source only
+# gives the ports, and the netlist needs none of its views
+TOP_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 TOP_DIR = $(abspath $(TOP_BUILD))
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fec_top/config.mk \
            'TOP_VERILOG=$(TOP_VERILOG)' PORT_VIEWS=$(PORT_DIR) WORK_HOME=$(TOP_DIR) \

@@ -154,29 +154,18 @@ module fec_top (
     );
 
     // Port columns
-    // Column resets
-    // The core reset would otherwise cross the die to the far columns in one
-    // cycle, over 860 um and some 3,000 loads. It runs along the row of
-    // columns instead, one register a column, so column i leaves reset i + 1
-    // core cycles after the rest of the top.
-    logic [7:0] column_reset;
-
-    always_ff @(posedge core_root) begin
-        column_reset <= {column_reset[6:0], core_reset};
-    end
-
     for (genvar i = 0; i < 8; i++) begin : g_column
         logic es_reset;
 
         cfg_pipe #(.WIDTH(9), .RESET_VALUE(9'b101_0_0_0000)) u_column_pipe (
             .clk   (core_root),
-            .reset (column_reset[i]),
+            .reset (core_reset),
             .d     ({ctrl_soft_reset[i], ctrl_bypass[i], ctrl_rate[i], request_toggle, request_port == 3'(i), request_select}),
             .q     ({cfg_reset_port[i], cfg_bypass[i], cfg_rate[i], column_toggle[i], column_enable[i], column_select[i]})
         );
 
         // A soft reset restarts the store together with its port
-        assign es_reset = column_reset[i] || cfg_reset_port[i];
+        assign es_reset = core_reset || cfg_reset_port[i];
 
         elastic_store u_es (
             .clk          (core_root),
@@ -196,7 +185,7 @@ module fec_top (
         port_counters u_counters (
             .clk                (core_root),
             .scan_en            (scan_en),
-            .reset              (column_reset[i]),
+            .reset              (core_reset),
             .stat_valid         (stat_valid[i]),
             .stat_nonzero       (stat_nonzero[i]),
             .stat_corrected     (stat_corrected[i]),

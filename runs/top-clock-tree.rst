@@ -55,9 +55,14 @@ cfg_clk
 When the divider hung on the trimmed register tree, the cfg flops came out at
 1,442 to 1,591 ps, 400 ps after the core flops, and hold repair on the 2:1
 paths ran out of buffers (``RSZ-0060 Max buffer count reached`` after 6,665).
-The divider now hangs on the core root, and a chain between the divider and its
-buffer brings the cfg flops to the core flops' time. The cfg tree then counts
-about 250 ps from the divider's buffer.
+The divider now hangs on the core root. A chain between the divider and its
+buffer first brought the cfg flops to the core flops' time, but left the
+divider's own D input 166 ps short of setup, since the divider then ran 900 ps
+ahead of the core flops that feed it. The chain now sits in front of the
+divider's clock pin instead. With the final views the cfg leaves came out at
+879 to 1,091 ps (mean 934) against core leaves at 878 to 971 ps (mean 901);
+the insertion from the divider's buffer has not been measured on the routed
+top.
 
 The forwarded clock ``cfg_clk_out`` still left from the cfg root, 500 ps
 before the cfg flops' edge, and every AXI input missed hold:
@@ -69,7 +74,11 @@ before the cfg flops' edge, and every AXI input missed hold:
   1082.2 1082.2   clock network delay (propagated)
          -463.7   slack (VIOLATED)
 
-Its buffer now takes the cfg leaf nearest the pin.
+Its buffer now takes the cfg leaf nearest the pin, and the SDC defines
+``cfg_clk_out`` with that buffer's output as its source: a generated clock's
+latency counts only up to its source pin, so with the divider's buffer as
+source the forwarded clock still read 531 to 642 ps. With both changes the AXI
+input hold read +135 ps on the clock tree stage's database.
 
 Asynchronous resets
 -------------------
