@@ -126,7 +126,10 @@ set_false_path -to [get_ports scan_out*]
 set_false_path -through [get_pins u_port*/scan_in*]
 # The lockup latches that the flow puts where a chain changes clock carry
 # data only in shift mode. Before the chains are stitched there are none.
-set_false_path -from [get_cells -quiet scan_lockup_*]
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -from $lockups
+}
 
 # Resets
 # They are asynchronous, so their delay counts from the clock edge at the

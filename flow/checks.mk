@@ -26,7 +26,7 @@ PORT_NETLIST ?= $(PORT_SIGNOFF)/layout/final.v
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 PORT_SPEF ?= $(PORT_SIGNOFF)/parasitics/%.spef
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/%.spef
-PORT_LIB ?= $(PORT_DIR)/fec_port_%.lib
+PORT_LIB ?= $(PORT_DIR)/fec_port_slow.lib
 PORT_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_port$(index))
 
 # Limits of the specification (insertion and skew in ps, the rest in %)
@@ -95,7 +95,7 @@ check-hold-port:
 
 check-hold-top:
 	mkdir -p $(CHECKS_BUILD)/fec_top
-	$(CHECK_PIPE) $(call hold_check,$(TOP_CHECK_DB),$(subst %,SS,$(PORT_LIB)),fec_top,$(CHECKS_BUILD)/fec_top/hold_buffers.md) \
+	$(CHECK_PIPE) $(call hold_check,$(TOP_CHECK_DB),$(PORT_LIB),fec_top,$(CHECKS_BUILD)/fec_top/hold_buffers.md) \
 	  2>&1 | tee $(CHECKS_BUILD)/fec_top/hold_buffers.log
 
 # SLVT share

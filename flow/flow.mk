@@ -113,9 +113,11 @@ clean-port:
 
 # Top
 TOP_BUILD ?= $(BUILD)/fec_top
-# The partition stays a black box (SYNTH_BLACKBOXES), so its source only
-# gives the ports, and the netlist needs none of its views
-TOP_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+# The partition stays a black box (SYNTH_BLACKBOXES). A port list stands in
+# for its source, which would carry its parameter into the netlist, so the
+# netlist needs none of the partition's views.
+TOP_VERILOG ?= $(filter-out %/fec_port.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))) \
+  $(FLOW_ROOT)/flow/fec_top/fec_port_ports.sv
 TOP_DIR = $(abspath $(TOP_BUILD))
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fec_top/config.mk \
            'TOP_VERILOG=$(TOP_VERILOG)' PORT_VIEWS=$(PORT_DIR) WORK_HOME=$(TOP_DIR) \

@@ -46,7 +46,7 @@ Sign-off of the final layout (``signoff run signoff/fec_port.toml --record``):
      - After the ECO
    * - Setup slack at SS
      - +14.3 ps
-     - +14.3 ps
+     - +9.3 ps
    * - Hold slack at FF
      - -1.2 ps (1 endpoint)
      - -0.85 ps (1 endpoint)
@@ -160,7 +160,38 @@ What they show:
 * ``equiv`` found 66 registers and 7 outputs that differ from the synthesized
   netlist, not yet diagnosed, besides the partitions' rewired scan inputs.
 
-Own checks on the top: SLVT share 5.91% (1,748 of 29,565, pass). Flat timing,
-the flat clock check, the top's hold-buffer table and the top's scan shift
-simulation were started on this layout; their results are under
-``build/checks/`` where they finished, and are not quoted here.
+Own checks on the top, from the stopped run's netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - SLVT share
+     - 5.91% (1,748 of 29,565)
+     - pass
+   * - Hold buffers by cause
+     - 19.21% (macro pin 13.10, other 3.39, scan shift 2.43, crossing 0.28)
+     - miss (8%)
+   * - core_clk at the partition flops, from the top's pin
+     - mean 816 to 845 ps in the eight copies, skew 47.2 ps in each
+     - miss (545 to 595 ps)
+   * - core_clk over the hierarchy
+     - 471.3 to 871.9 ps (top registers 471 to 785, mean 723)
+     - miss (100 ps skew)
+   * - rx_clk, each copy
+     - mean 167 ps, skew 102 ps
+     - insertion pass, skew miss
+   * - cfg_clk from the divider's buffer
+     - mean 224.5 ps, 164 to 353 ps
+     - insertion pass, skew miss (189 ps)
+   * - Flat timing, four sessions
+     - stopped: 49 loaded nets have no parasitics (the top's scan outputs)
+     - not judged
+
+The clock stage of the top aimed everything at 886 ps on clock wires estimated
+at M5's resistance; extraction finds the top's tree faster, so its registers
+arrive about 100 ps before the partitions' flops, and the partitions' inputs
+took most of the hold buffers. The top's scan shift simulation was started on
+this netlist and stopped unfinished when its RTL was withdrawn.

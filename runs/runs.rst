@@ -111,13 +111,31 @@ run on that layout.
      - 9,444 with macros
    * - port-route-2
      - fec_port
-     - sign-off
+     - sign-off, before the ECO stage
      - +14.3
      - 0
      - -1.2 (one SI endpoint at FF)
      - 0
      - 0 (router and deck)
      - 8,680 (55.95% utilization)
+   * - port-route-2, ECO
+     - fec_port
+     - sign-off
+     - +9.3
+     - 0
+     - -0.85 (the same endpoint)
+     - 0
+     - 0 (router and deck)
+     - 8,699
+   * - top-route-1
+     - fec_top
+     - detailed route, sign-off stopped
+     - 0 at global route
+     - 0 at global route
+     - -473 at global route
+     - 0
+     - 21 (router)
+     - 147,448 with the partitions
 
 Records:
 
