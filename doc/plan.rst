@@ -686,7 +686,7 @@ flow writes the chain order to ``scan_chains.txt`` in the level's build folder.
    * - fec_top
      - 16
      - about 236 of the top's own, plus two partition chains
-     - 19
+     - 21
 
 Every SDFH inverts (only QN is available), so a chain of n flops gives its
 input back after n shift cycles, inverted when n is odd. The shift test holds
