@@ -63,6 +63,7 @@
    "rtl/axi_regs.sv",
    "rtl/cfg_pipe.sv",
    "rtl/clock_ctrl.sv",
+   "rtl/column_reset.sv",
    "rtl/elastic_store.sv",
    "rtl/fec_top.sv",
    "rtl/port_counters.sv",

@@ -9,6 +9,7 @@
   "rtl/clock_ctrl.sv",
   "rtl/clock_gate.sv",
   "rtl/clock_mux.sv",
+  "rtl/column_reset.sv",
   "rtl/correct.sv",
   "rtl/cw_buffer.sv",
   "rtl/elastic_store.sv",

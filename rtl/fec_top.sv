@@ -155,17 +155,25 @@ module fec_top (
 
     // Port columns
     for (genvar i = 0; i < 8; i++) begin : g_column
+        logic column_core_reset;
         logic es_reset;
+
+        column_reset u_column_reset (
+            .clk       (core_root),
+            .rst_n     (rst_n),
+            .scan_mode (scan_mode),
+            .reset     (column_core_reset)
+        );
 
         cfg_pipe #(.WIDTH(9), .RESET_VALUE(9'b101_0_0_0000)) u_column_pipe (
             .clk   (core_root),
-            .reset (core_reset),
+            .reset (column_core_reset),
             .d     ({ctrl_soft_reset[i], ctrl_bypass[i], ctrl_rate[i], request_toggle, request_port == 3'(i), request_select}),
             .q     ({cfg_reset_port[i], cfg_bypass[i], cfg_rate[i], column_toggle[i], column_enable[i], column_select[i]})
         );
 
         // A soft reset restarts the store together with its port
-        assign es_reset = core_reset || cfg_reset_port[i];
+        assign es_reset = column_core_reset || cfg_reset_port[i];
 
         elastic_store u_es (
             .clk          (core_root),
@@ -185,7 +193,7 @@ module fec_top (
         port_counters u_counters (
             .clk                (core_root),
             .scan_en            (scan_en),
-            .reset              (core_reset),
+            .reset              (column_core_reset),
             .stat_valid         (stat_valid[i]),
             .stat_nonzero       (stat_nonzero[i]),
             .stat_corrected     (stat_corrected[i]),

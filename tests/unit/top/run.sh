@@ -28,5 +28,5 @@ run_bench tb_sat_counter "$RTL/sat_counter.sv" || status=1
 run_bench tb_elastic_store "$RTL/elastic_store.sv" "$RTL/clock_gate.sv" "$RTL/ram_128x64.sv" "$MACRO" "$CELLS" || status=1
 run_bench tb_fec_top "$RTL/fec_top.sv" "$RTL/clock_ctrl.sv" "$RTL/axi_regs.sv" "$RTL/port_counters.sv" \
     "$RTL/elastic_store.sv" "$RTL/sat_counter.sv" "$RTL/cfg_pipe.sv" "$RTL/clock_gate.sv" "$RTL/clock_mux.sv" \
-    "$RTL/clock_buffer.sv" "$RTL/reset_sync.sv" "$RTL/ram_128x64.sv" "$MACRO" "$CELLS" "$HERE/fec_port.sv" || status=1
+    "$RTL/clock_buffer.sv" "$RTL/column_reset.sv" "$RTL/reset_sync.sv" "$RTL/ram_128x64.sv" "$MACRO" "$CELLS" "$HERE/fec_port.sv" || status=1
 exit $status
