@@ -15,7 +15,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Partition
 PORT_BUILD ?= $(BUILD)/fec_port
-PORT_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+# The partition's own sources, so that a change to the top's RTL leaves its
+# synthesis alone
+PORT_VERILOG ?= $(sort $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(FLOW_ROOT)/designs/fec_port.json)))
 PORT_DIR = $(abspath $(PORT_BUILD))
 PORT_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fec_port/config.mk \
             'PORT_VERILOG=$(PORT_VERILOG)' WORK_HOME=$(PORT_DIR) \
@@ -65,8 +67,16 @@ $(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 $(PORT_DIR)/7_eco.odb: $(PORT_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
-$(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl
-	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
+# Second ECO round on the first round's extracted parasitics
+$(PORT_DIR)/7_eco.spef: $(PORT_DIR)/7_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(PORT_STAGE) EXTRACT_FROM=7_eco $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
+
+$(PORT_DIR)/7_eco2.odb: $(PORT_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
+	$(PORT_STAGE) ECO_FROM=7_eco ECO_TO=7_eco2 ECO_SPEF=7_eco.spef \
+	  $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco2.odb $(FLOW_SCRIPTS)/final.tcl
+	$(PORT_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # GDS through KLayout. The SRAM macros of the kit have an abstract only.
 KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -158,8 +168,10 @@ grt-top: $(TOP_DIR)/6_grt.odb
 route-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl
+# The top's hold is repaired in a session with FF alone (hold.tcl)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/hold.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_hold.log $(FLOW_SCRIPTS)/hold.tcl
 
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
@@ -169,10 +181,17 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
-	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	$(TOP_STAGE) ECO_HOLD=0 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl
-	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
+$(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(TOP_STAGE) EXTRACT_FROM=7_eco $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
+
+$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
+	$(TOP_STAGE) ECO_FROM=7_eco ECO_TO=7_eco2 ECO_SPEF=7_eco.spef ECO_CORNERS=FF \
+	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco2.odb $(FLOW_SCRIPTS)/final.tcl
+	$(TOP_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(FLOW_SCRIPTS)/stream_gds.py
 	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \

@@ -137,7 +137,11 @@ foreach port [$block getBTerms] {
   set name [$port getName]
   if {![string match rx_* $name] && ![string match lane_* $name]} { lappend west_pins $name }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
+# West pins stay on the top strip, clear of partition 0, so that the clock
+# mux placed beside core_clk lands on the strip's rows
+set strip_bottom [expr {[microns $port_y] + $port_height + 1.08}]
+set strip_top [expr {[microns [$core yMax]] - 1.08}]
+set_io_pin_constraint -pin_names $west_pins -region left:$strip_bottom-$strip_top
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.192 -corner_avoidance 2.16
 
 write_db [file join $build_dir 2_floorplan.odb]

@@ -59,8 +59,21 @@ if {$design eq "fec_top"} {
   foreach iterm [$root_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set mux [$iterm getInst]
-    $mux setLocation [expr {[$core_box xMin] + 4 * [$block getDbUnitsPerMicron]}] \
-      [expr {([$pin_box yMin] / 270) * 270}]
+    # On the row nearest the pin, 4 um in from the row's start
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] > [$core_box xMin] + 2000} continue
+      set distance [expr {abs([$row_box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    set row_box [$best getBBox]
+    $mux setLocation [expr {[$row_box xMin] + (4000 / [$best getSpacing]) * [$best getSpacing]}] [$row_box yMin]
+    $mux setOrient [$best getOrient]
     $mux setPlacementStatus FIRM
     puts "place: clock mux [$mux getName] fixed beside the core_clk pin"
   }

@@ -93,7 +93,11 @@ proc stitch_chain {index source elements sink chain_file} {
       incr flops
     } else {
       set in_term [$inst findITerm [dict get $element scan_in]]
-      if {[$in_term getNet] ne "NULL"} { $in_term disconnect }
+      set old_net [$in_term getNet]
+      if {$old_net ne "NULL"} {
+        $in_term disconnect
+        remove_dead_driver $old_net
+      }
       $in_term connect $previous
       set out_term [$inst findITerm [dict get $element scan_out]]
       set previous [output_net $out_term scan_block_net_${index}_[$inst getId]]
@@ -105,28 +109,40 @@ proc stitch_chain {index source elements sink chain_file} {
     set previous_location [list [$bbox xMin] [$bbox yMin]]
   }
 
-  # The RTL ties the scan outputs low until the chains exist
+  # The RTL ties the scan outputs low until the chains exist. Synthesis
+  # drives each from a buffer on a tie cell, and a net left behind with the
+  # port's name would drive the port a second time in the netlist.
   set old_net [$sink getNet]
   if {$old_net ne "NULL"} {
     $sink disconnect
-    if {[llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-          $iterm disconnect
-          if {[llength [lsearch -all -inline -not [lmap t [$driver getITerms] {$t getNet}] NULL]] == 0} {
-            odb::dbInst_destroy $driver
-          }
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
-    }
+    remove_dead_driver $old_net
   }
   $sink connect $previous
 
   puts $chain_file "chain $index [[lindex [$source getBTerms] 0] getName] [$sink getName] flops $flops latches $latches"
   foreach link $path { puts $chain_file "  $link" }
   return [list $flops $latches]
+}
+
+# Remove a net that drives nothing, with the buffers and tie cells behind it
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dead_driver $input }
+  }
 }
 
 proc scan_port_net {name} {
