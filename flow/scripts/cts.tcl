@@ -9,9 +9,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Clock wires
-# The platform estimates clock nets at 51 ohm/um. The tree is routed on M4
-# and M5, and M5 has 19, so the estimate follows M5.
-set_wire_rc -clock -layer M5
+# The platform estimates clock nets at 51 ohm/um. A partition's tree is
+# routed on M4 and M5, and M5 has 19, so the estimate follows M5. The top's
+# long branch nets were routed on M6 (711 of 1,138 um in top-route-1), and
+# the M5 estimate read them about 100 ps slower than extraction, so the
+# top follows M6.
+if {$design eq "fec_top"} {
+  set_wire_rc -clock -layer M6
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 # SRAM clock pins
 # Left on their nets, the macros' clock pins would form a tree of their own
@@ -108,8 +115,10 @@ if {$design eq "fec_port"} {
 # The eight core_clk pins lie in one row on the partitions' north edges.
 # Pairs, quads and the whole row each get a BUFx12f at their midpoint, 2 um
 # above the pins, so that every pin sees the same three levels and wires.
-# Long nets of the branch are buffered every 150 um, which gave the least
-# delay a micron at SS.
+# Long nets of the tree are buffered every 60 um. At 150 um, which gave the
+# least delay a micron at SS, the branch was wire-bound and reached the pins
+# at 0.78 of its SS delay at FF, while the register branch took 0.6, which
+# left 150 ps of skew between them at FF.
 proc clock_driver {name x y input_net} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
@@ -175,7 +184,7 @@ if {$design eq "fec_top"} {
   $divider_clock connect $core_root_net
   dict set ::trim_skip [[$divider_clock getInst] getName]/CLK 1
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 150
+  repair_clock_nets -max_wire_length 60
   detailed_placement
   estimate_parasitics -placement
 }
@@ -200,6 +209,46 @@ proc model_latency {lib pin} {
   return [mean_of $values]
 }
 
+# The net of the top's register tree, driven by a buffer within radius um
+# of (x, y), whose SS arrival lies closest below wanted ps and no more than
+# window ps below it. Only nets with buffers alone between them and the
+# register root qualify, so that no tap lies behind a clock gate.
+proc ungated {net} {
+  global register_root
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $register_root} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+proc register_tap {x y radius wanted {window ""}} {
+  global block dbu
+  set tap ""
+  set tap_arrival 0.0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > $radius * $dbu} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival eq "" || $arrival > $wanted || $arrival <= $tap_arrival} continue
+    if {$window ne "" && $arrival < $wanted - $window} continue
+    if {![ungated $net]} continue
+    set tap $net
+    set tap_arrival $arrival
+  }
+  return [list $tap $tap_arrival]
+}
+
 if {$design eq "fec_top"} {
   set lib [file join $::env(PORT_VIEWS) fec_port_slow.lib]
   set block_latency [dict create fec_port/core_clk [model_latency $lib core_clk]]
@@ -216,8 +265,32 @@ if {$design eq "fec_top"} {
   set target [expr {max(570.0, [tcl::mathfunc::max {*}$partition_leaves])}]
   delay_branch core_clk $partition_root $target 26.0 20 $block_latency
   delay_branch core_clk $register_root $target 26.0 30 $block_latency
+  # A trim buffer on the partition branch ends up driving one of its long
+  # nets, so the partition pins are left to delay_branch alone
+  foreach iterm $partition_clock_pins {
+    dict set ::trim_skip [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+  }
   trim_leaves core_clk 20.0 12 $target $block_latency
-  delay_branch cfg_clk $cfg_root $target 26.0 40 {} [[$divider_clock getInst] getName]/CLK
+
+  # cfg_clk divider tap
+  # A chain of BUFx4 in front of the divider kept half of its SS delay at
+  # FF, while the core tree kept two thirds, so the cfg flops came 150 ps
+  # before the core flops at FF. The divider hangs instead on the core
+  # register tree, at the buffer near it whose SS arrival lies closest below
+  # the target less the cfg tree's own delay. The two trees then share that
+  # path and are built of the same cells below it.
+  set divider_pin [[$divider_clock getInst] getName]/CLK
+  set cfg_delay [expr {[branch_mean cfg_clk $cfg_root {}] - [get_property [get_pins $divider_pin] arrival_max_rise]}]
+  set wanted [expr {$target - $cfg_delay}]
+  lassign [[$divider_clock getInst] getLocation] divider_x divider_y
+  lassign [register_tap $divider_x $divider_y 150 $wanted] tap tap_arrival
+  if {$tap ne ""} {
+    $divider_clock disconnect
+    $divider_clock connect $tap
+    estimate_parasitics -placement
+    puts [format "cts: divider clock from %s at %.1f ps, wanted %.1f ps" [$tap getName] $tap_arrival $wanted]
+  }
+  delay_branch cfg_clk $cfg_root $target 26.0 40 {} $divider_pin
   trim_leaves cfg_clk 20.0 12 $target
 
   # Forwarded clock
@@ -298,6 +371,15 @@ foreach entry $sram_clock_pins {
     }
   }
   set feed [expr {$best eq "" ? $net : [[$best findITerm A] getNet]}]
+  # At the top, the nearest leaf's input came 100 ps after the flops that
+  # drive the elastic store at FF. There the SRAM is fed from the register
+  # tree at 30 to 60 ps before the target where such a net lies near, which
+  # leaves it a little early once its own buffer is counted. An SRAM clock
+  # much earlier than that fails hold at the registers its outputs reach.
+  if {$design eq "fec_top"} {
+    lassign [register_tap $x $y 60 [expr {$target - 60.0}] 30.0] tap tap_arrival
+    if {$tap ne ""} { set feed $tap }
+  }
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_$sram_index]
   set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
   $sram_net setSigType CLOCK
@@ -326,16 +408,22 @@ report_clock_min_period >> $report
 # inside a partition 4 to 6 ps worse than the partition alone. Most hold
 # buffers go on scan shift paths between neighbours of a chain.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# Hold repair stops with an error at its buffer limit. What it leaves is
-# reported below and repaired again after global route.
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
-  puts "cts: hold repair stopped: $message"
+# With SS and FF in one session, the generated clocks of the top take their
+# SS latency at FF on the capture side, which read as hold misses of up to
+# 350 ps that sign-off, one corner at a time, does not see. The top's hold
+# is repaired in an FF session of its own (hold.tcl).
+if {$design ne "fec_top"} {
+  # Hold repair stops with an error at its buffer limit. What it leaves is
+  # reported below and repaired again after global route.
+  if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
+    puts "cts: hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose
 global_connect
 
-write_db [file join $build_dir 5_cts.odb]
+write_db [file join $build_dir [expr {$design eq "fec_top" ? "5_1_cts.odb" : "5_cts.odb"}]]
 
 # Timing at SS and FF
 estimate_parasitics -placement

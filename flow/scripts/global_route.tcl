@@ -3,7 +3,11 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 5_cts.odb] {SS FF}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_wire_rc -clock -layer M5
+if {$design eq "fec_top"} {
+  set_wire_rc -clock -layer M6
+} else {
+  set_wire_rc -clock -layer M5
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -22,8 +26,12 @@ global_route -congestion_iterations 60 \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
-  puts "global route: hold repair stopped: $message"
+# The top's hold is left to the ECO's FF session, for the reason given in
+# cts.tcl
+if {$design ne "fec_top"} {
+  if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
+    puts "global route: hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 detailed_placement
