@@ -2,7 +2,10 @@
 # corner and the last hold misses, then the changed nets routed again
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage [file join $build_dir 7_route.odb] {SS TT FF}
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "SS TT FF"}]
+load_stage [file join $build_dir $eco_from.odb] $eco_corners
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -12,12 +15,24 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 
-# Wires from the global route's guides. Extraction would drop the
-# router's patches from the database, and detailed routing then met 1.4
-# million violations, so the routed database is extracted only once written.
-estimate_parasitics -global_routing
-report_worst_slack -min > [file join $report_dir 7_eco_before.rpt]
-report_check_types -max_slew -violators >> [file join $report_dir 7_eco_before.rpt]
+# Parasitics
+# The first round estimates wires from the global route's guides. Extraction
+# would drop the router's patches from the database, and detailed routing
+# then met 1.4 million violations, so a later round reads the SPEF that a
+# session of its own extracted from the round before.
+if {[info exists ::env(ECO_SPEF)]} {
+  if {[llength $eco_corners] == 1} {
+    read_spef [file join $build_dir $::env(ECO_SPEF)]
+  } else {
+    foreach corner $eco_corners {
+      read_spef -corner $corner [file join $build_dir $::env(ECO_SPEF)]
+    }
+  }
+} else {
+  estimate_parasitics -global_routing
+}
+report_worst_slack -min > [file join $report_dir ${eco_to}_before.rpt]
+report_check_types -max_slew -violators >> [file join $report_dir ${eco_to}_before.rpt]
 
 # What the layout holds now, to find the nets that change
 set before_insts {}
@@ -79,11 +94,15 @@ foreach bterm [$block getBTerms] {
   puts "eco: port [$bterm getName] buffered"
 }
 global_connect
-estimate_parasitics -placement
+if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 
-# Slew at every corner, then hold with a little to spare
+# Slew at every corner, then hold with a little to spare. The top repairs
+# hold only in a session with FF alone (ECO_HOLD), because with several
+# corners its generated clocks take their SS latency at FF.
 repair_design
-repair_timing -hold -hold_margin 5
+if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
+  repair_timing -hold -hold_margin 5
+}
 detailed_placement
 check_placement -verbose
 
@@ -110,13 +129,13 @@ dict for {name net} $changed {
 }
 puts "eco: $port_buffers port buffers, [dict size $changed] nets to route again"
 
-global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
-detailed_route -output_drc [file join $report_dir 7_eco_drc.rpt] -verbose 1
-check_antennas -report_file [file join $report_dir 7_eco_antennas.rpt]
-write_db [file join $build_dir 7_eco.odb]
+global_route -end_incremental -congestion_report_file [file join $report_dir ${eco_to}_congestion.rpt]
+detailed_route -output_drc [file join $report_dir ${eco_to}_drc.rpt] -verbose 1
+check_antennas -report_file [file join $report_dir ${eco_to}_antennas.rpt]
+write_db [file join $build_dir $eco_to.odb]
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set report [file join $report_dir 7_eco_after.rpt]
+set report [file join $report_dir ${eco_to}_after.rpt]
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -violators >> $report
