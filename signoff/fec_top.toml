@@ -50,3 +50,40 @@ output_pct = [0.0, 50.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches, transparent while the launching clock is low, so that the next domain captures half a cycle after the launch in shift mode"
+
+# AXI4-Lite slave
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY, since the register map has no error response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words and are only accessed whole, so the byte address bits are not decoded"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx_rst_n"]
+to = ["u_port*.rst_n", "u_port*.rx_rst_n"]
+reason = "each partition releases the chip and line resets through its own synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through reset_sync in clock_ctrl and in each port column"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets straight past the synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "scan_lockup_*"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan chain links into the partitions, which take them only while scan_en is high; scan_en is held low in the functional mode"
