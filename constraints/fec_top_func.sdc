@@ -119,15 +119,16 @@ set_output_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == outp
 # the partitions' scan inputs, which the top's chains feed from far away,
 # are timed in this mode. The shift constraints time the chains on
 # scan_clk, with a lockup latch wherever a chain changes clock.
+# Before the chains are stitched the scan ports are tied off and none of
+# these paths exist. The lockup latches that the flow puts where a chain
+# changes clock carry data only in shift mode.
 set_input_delay {*}$core_clock 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
-set_false_path -through [get_pins u_port*/scan_in*]
-# The lockup latches that the flow puts where a chain changes clock carry
-# data only in shift mode. Before the chains are stitched there are none.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+  set_false_path -through [get_pins u_port*/scan_in*]
   set_false_path -from $lockups
 }
 
