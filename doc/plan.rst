@@ -553,16 +553,34 @@ BUFx4 of its own beside the pin, fed from the net ahead of the nearest leaf
 buffer, so the macro is clocked about one buffer early and its wire loads no
 register leaf.
 
-At the top, the clock mux of ``clock_ctrl`` stands beside the ``core_clk`` pin.
-The eight partition pins hang on a hand-built tree of BUFx12f in three levels
-(pairs, quads and the whole row, each buffer at the midpoint of its loads, 2 um
-above the pins), so every pin sees the same levels and wire lengths. The top's
-registers hang on the tree builder's tree, which is delayed by a chain of BUFx4
-at its root and trimmed leaf by leaf to the mean arrival of the partitions'
-flops. A partition counts with the mean of its timing model's clock tree path.
-The cfg tree starts at the divider's buffer and is delayed to the same time.
-The aim is 570 ps, the middle of the window, or the partitions' own arrival if
-that is later.
+At the top, the clock mux of ``clock_ctrl`` stands on the top strip beside the
+``core_clk`` pin, which lies with the other west pins at the west end of the
+strip. The eight partition pins hang on a hand-built tree of BUFx12f in three
+levels (pairs, quads and the whole row, each buffer at the midpoint of its
+loads, 2 um above the pins), so every pin sees the same levels and wire
+lengths. The top's registers hang on the tree builder's tree, which is delayed
+by a chain of BUFx4 at its root and trimmed leaf by leaf to the mean arrival of
+the partitions' flops. A partition counts with the mean of its timing model's
+clock tree path. The aim is 570 ps, the middle of the window, or the
+partitions' own arrival if that is later.
+
+Every clock net of the top is buffered at least every 60 um. The branches must
+keep their balance at FF as well as at SS, and a branch of long wires keeps
+more of its SS delay at FF than one of buffers does. With repeaters every
+150 um the partition branch reached its pins at 0.78 of its SS delay at FF and
+the register tree at 0.6, which left 150 ps of skew between the two at FF.
+For the same reason the cfg divider is clocked from the register tree itself,
+at the buffer near the divider whose SS arrival lies closest below the target
+less the cfg tree's own delay, and a few BUFx4 make up the rest. Each elastic
+store's SRAM takes its clock from a register-tree net 30 to 60 ps before the
+target where one lies within 60 um, else from the net ahead of the nearest
+leaf. Taps are only taken where buffers alone lie between them and the root,
+never behind a clock gate.
+
+The top's hold is repaired in a session that loads FF alone. With SS and FF
+in one session, OpenSTA gives the capture side of a generated clock its SS
+latency at FF, and the repair then chased misses of up to 350 ps on the cfg
+and forwarded-clock paths that no single-corner analysis shows.
 
 cfg_clk rises on a core_clk rising edge. The paths between cfg_clk and core_clk
 are synchronous and timed in full. A pulse of one cfg_clk cycle lasts two
@@ -579,7 +597,14 @@ Resets
 
 Every functional flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Each domain has a reset synchronizer (``reset_sync``,
-two non-scan flops, asynchronous assertion and synchronous release). In the
+two non-scan flops, asynchronous assertion and synchronous release). At the
+top each port column has a synchronizer of its own (``column_reset``) for its
+column register stage, elastic store and counters, because one synchronized
+reset cannot reach all eight columns within a core_clk cycle. The columns'
+synchronizers and those of ``clock_ctrl`` may release one cycle apart. That is
+harmless, because a request from the registers needs several cycles after
+reset to reach a column, and each partition already releases its own reset
+independently. In the
 partition the rx domain is reset from ``rst_n`` and ``rx_rst_n`` together and the
 core domain from ``rst_n``. The port's core side is in reset while the
 synchronized ``rst_n`` or the registered ``cfg_reset`` is asserted.
