@@ -1,15 +1,15 @@
 name,figure,value
 fec_port,bench_gbps,400
-fec_port,cell_area_um2,8699.33
+fec_port,cell_area_um2,8701.26
 fec_port,core_area_um2,16450.9
 fec_port,die_area_um2,17636
 fec_port,excepted_endpoints,73
 fec_port,exceptions,14
-fec_port,hold_slack_ns,-0.000849
+fec_port,hold_slack_ns,0.005264
 fec_port,max_delays_ns,2.44706
 fec_port,period_ns,0.941176
-fec_port,power_mw,42.9274
-fec_port,setup_slack_ns,0.009258
+fec_port,power_mw,42.9288
+fec_port,setup_slack_ns,0.009653
 fec_port,synth_cells,59926
 fec_port,timed_endpoints,22911
-fec_port,wire_length_um,427262
+fec_port,wire_length_um,427273

@@ -43,8 +43,9 @@ proc level_of {pin} {
 }
 
 # Arrivals by domain
-# A domain is a clock within one level. SRAM clock pins are kept apart
-# and judged by no limit.
+# A domain is a clock within one level. Insertion and skew are defined over
+# a domain's flops, so SRAM clock pins and the lockup latches of the scan
+# chains are kept apart and judged by no limit.
 set arrivals [dict create]
 set unclocked {}
 set models {}
@@ -53,6 +54,8 @@ foreach pin [all_registers -clock_pins] {
   set ref_name [get_property [get_cells -of_objects $pin] ref_name]
   if {$ref_name eq "fec_port"} {
     lappend models [get_full_name $pin]
+  } elseif {[string match DLL* $ref_name]} {
+    lappend sinks [list $pin "lockup latches"]
   } elseif {![string match fakeregfile* $ref_name]} {
     lappend sinks [list $pin registers]
   }
