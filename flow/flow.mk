@@ -180,18 +180,17 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 	$(TOP_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
-	$(TOP_STAGE) ECO_HOLD=0 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
+# The top's ECO reads the extracted parasitics of the routed database and
+# repairs with FF alone, for the reason given in cts.tcl; one round suffices
+$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(TOP_STAGE) EXTRACT_FROM=7_route $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-$(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/extract.tcl
-	$(TOP_STAGE) EXTRACT_FROM=7_eco $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(FLOW_SCRIPTS)/eco.tcl
+	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=FF ECO_REROUTE_ALL=1 \
+	  $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
-$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
-	$(TOP_STAGE) ECO_FROM=7_eco ECO_TO=7_eco2 ECO_SPEF=7_eco.spef ECO_CORNERS=FF \
-	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
-
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco2.odb $(FLOW_SCRIPTS)/final.tcl
-	$(TOP_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl
+	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(FLOW_SCRIPTS)/stream_gds.py
 	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \

@@ -1,5 +1,7 @@
 include = ["signoff/fec_top.limits.toml", "signoff/function.toml", "signoff/fec_top.power.toml"]
 design = "designs/fec_top.json"
+# The top holds eight partitions and 1.2 million fill cells
+patience = 3
 
 [files]
 synth = "build/fec_top/results/1_2_yosys.v"

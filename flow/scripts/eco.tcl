@@ -83,10 +83,13 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    # The port keeps its net, so that no other net carries its name
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
@@ -99,7 +102,13 @@ if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 # Slew at every corner, then hold with a little to spare. The top repairs
 # hold only in a session with FF alone (ECO_HOLD), because with several
 # corners its generated clocks take their SS latency at FF.
+# At the top, scan_mode reaches every column's reset synchronizer across
+# the die. Under its case analysis it is a constant, which repair_design
+# leaves alone, so its net kept a slew of 2.1 ns until the case analysis was
+# lifted for the repair.
+if {$design eq "fec_top"} { unset_case_analysis [get_ports scan_mode] }
 repair_design
+if {$design eq "fec_top"} { set_case_analysis 0 [get_ports scan_mode] }
 if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
   repair_timing -hold -hold_margin 5
 }
@@ -130,6 +139,20 @@ dict for {name net} $changed {
 puts "eco: $port_buffers port buffers, [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir ${eco_to}_congestion.rpt]
+
+# At the top the router stopped on a pin of an untouched net that a new
+# neighbour had left without an access point (DRT-1231), which ends the
+# session. There every net loses its wires and is routed again from the
+# guides (ECO_REROUTE_ALL).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: every net routed again ($rerouted)"
+}
 detailed_route -output_drc [file join $report_dir ${eco_to}_drc.rpt] -verbose 1
 check_antennas -report_file [file join $report_dir ${eco_to}_antennas.rpt]
 write_db [file join $build_dir $eco_to.odb]
