@@ -181,12 +181,18 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
 # The top's ECO reads the extracted parasitics of the routed database and
-# repairs with FF alone, for the reason given in cts.tcl; one round suffices
+# repairs hold with one corner a session, for the reason given in cts.tcl:
+# SS first (with the port buffers, slew and the shift-mode cfg clock), then
+# FF, which routes every net again
 $(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(TOP_STAGE) EXTRACT_FROM=7_route $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(FLOW_SCRIPTS)/eco.tcl
-	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=FF ECO_REROUTE_ALL=1 \
+$(TOP_DIR)/7_eco_ss.odb: $(TOP_DIR)/7_route.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_tap.tcl
+	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=SS ECO_TO=7_eco_ss ECO_DETAIL=0 ECO_SHIFT_CLOCK=1 \
+	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco_ss.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco_ss.odb
+	$(TOP_STAGE) ECO_FROM=7_eco_ss ECO_SPEF=7_route.spef ECO_CORNERS=FF ECO_REROUTE_ALL=1 \
 	  $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init -log $(TOP_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/final.tcl

@@ -20,7 +20,8 @@ set report_dir [file join $build_dir reports]
 # would drop the router's patches from the database, and detailed routing
 # then met 1.4 million violations, so a later round reads the SPEF that a
 # session of its own extracted from the round before.
-if {[info exists ::env(ECO_SPEF)]} {
+proc read_extracted {} {
+  global build_dir eco_corners
   if {[llength $eco_corners] == 1} {
     read_spef [file join $build_dir $::env(ECO_SPEF)]
   } else {
@@ -28,6 +29,9 @@ if {[info exists ::env(ECO_SPEF)]} {
       read_spef -corner $corner [file join $build_dir $::env(ECO_SPEF)]
     }
   }
+}
+if {[info exists ::env(ECO_SPEF)]} {
+  read_extracted
 } else {
   estimate_parasitics -global_routing
 }
@@ -50,9 +54,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Port buffers
-# An input that reaches a gate or flop directly, or an output driven by one,
-# lets the neighbour's wire load that cell. Each such port gets a BUFx4
-# beside its pin.
+# An input that reaches a gate, flop or partition pin directly, or an output
+# driven by one, lets the neighbour's wire load that cell. Each such port gets
+# a BUFx4 beside its pin.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set port_buffers 0
 set clock_ports {}
@@ -66,7 +70,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]} continue
+    if {[regexp {^(BUF|INV|TIE)} [$master getName]]} continue
     if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} { set logic 1 }
   }
   if {!$logic} continue
@@ -97,6 +101,86 @@ foreach bterm [$block getBTerms] {
   puts "eco: port [$bterm getName] buffered"
 }
 global_connect
+
+# Shift-mode cfg clock
+# In shift mode the cfg clock mux passed scan_clk straight from its pin, so
+# the cfg flops saw their edge 530 ps before the core flops, which the core
+# register tree delays. Its scan input is taken instead from the register
+# tree (which carries scan_clk in scan mode) at the arrival that the mux
+# output has in the functional mode. In scan mode that net carries the same
+# clock, so the logic is unchanged.
+if {[info exists ::env(ECO_SHIFT_CLOCK)] && $::env(ECO_SHIFT_CLOCK)} {
+  source [file join [file dirname [info script]] clock_tap.tcl]
+  set dbu [$block getDbUnitsPerMicron]
+  proc reaches_port {net port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+      foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+  set register_root ""
+  foreach inst [$block getInsts] {
+    if {[string match core_register_root* [$inst getName]]} { set register_root [[[$inst findITerm Y] getNet] getName] }
+  }
+  set mux [[[[$block findInst clkbuf_0_cfg_root] findITerm A] getNet] getITerms]
+  set mux [lindex [lmap iterm $mux {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set mux_pin ""
+  foreach input [$mux getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach gate_input [[$iterm getInst] getITerms] {
+        if {[$gate_input isInputSignal] && [$gate_input getNet] ne "NULL" && [reaches_port [$gate_input getNet] scan_clk]} {
+          set mux_pin $input
+          set gate [$iterm getInst]
+          set scan_term [[$gate_input getMTerm] getName]
+        }
+      }
+    }
+  }
+  if {$register_root eq "" || $mux_pin eq ""} { error "eco: the cfg clock mux or the register root was not found" }
+  set wanted [expr {[get_property [get_pins [$mux getName]/Y] arrival_max_rise] - 50.0}]
+  lassign [$mux getLocation] mux_x mux_y
+  lassign [register_tap $mux_x $mux_y 150 $wanted] tap tap_arrival
+  if {$tap eq ""} { error "eco: no register tree net near the cfg clock mux below $wanted ps" }
+  # BUFx4, about 26 ps each at SS, make up what the tap lacks
+  set delays [expr {int(($wanted - $tap_arrival) / 26.0 + 0.5)}]
+  for {set index 0} {$index < $delays} {incr index} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] cfg_scan_clock_delay_$index]
+    set delayed [odb::dbNet_create $block cfg_scan_clock_delay_net_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    set tap $delayed
+  }
+  # Synthesis shares the scan_clk gate of the two clock muxes, so the cfg
+  # mux gets a copy of its own
+  set copy [odb::dbInst_create $block [$gate getMaster] cfg_scan_clock_gate]
+  foreach iterm [$gate getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+    [$copy findITerm $name] connect [expr {$name eq $scan_term ? $tap : [$iterm getNet]}]
+  }
+  set copy_net [odb::dbNet_create $block cfg_scan_clock]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+  }
+  $mux_pin disconnect
+  $mux_pin connect $copy_net
+  $copy setLocation $mux_x $mux_y
+  $copy setPlacementStatus PLACED
+  global_connect
+  puts [format "eco: cfg clock mux %s fed from a tap at %.1f ps and %d BUFx4, wanted %.1f ps" \
+    [$mux getName] $tap_arrival $delays $wanted]
+}
+
 if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 
 # Slew at every corner, then hold with a little to spare. The top repairs
@@ -106,9 +190,18 @@ if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 # the die. Under its case analysis it is a constant, which repair_design
 # leaves alone, so its net kept a slew of 2.1 ns until the case analysis was
 # lifted for the repair.
-if {$design eq "fec_top"} { unset_case_analysis [get_ports scan_mode] }
+# At the top, new nets have no extracted parasitics and read as ideal, so
+# slew is repaired there on placement estimates, and the extracted
+# parasitics are read again for hold.
+if {$design eq "fec_top"} {
+  unset_case_analysis [get_ports scan_mode]
+  estimate_parasitics -placement
+}
 repair_design
-if {$design eq "fec_top"} { set_case_analysis 0 [get_ports scan_mode] }
+if {$design eq "fec_top"} {
+  set_case_analysis 0 [get_ports scan_mode]
+  if {[info exists ::env(ECO_SPEF)]} { read_extracted }
+}
 if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
   repair_timing -hold -hold_margin 5
 }
@@ -153,9 +246,14 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   }
   puts "eco: every net routed again ($rerouted)"
 }
-detailed_route -output_drc [file join $report_dir ${eco_to}_drc.rpt] -verbose 1
-check_antennas -report_file [file join $report_dir ${eco_to}_antennas.rpt]
+# A round that ECO_DETAIL turns off ends with the global route, for a
+# following round to route in detail
+if {![info exists ::env(ECO_DETAIL)] || $::env(ECO_DETAIL)} {
+  detailed_route -output_drc [file join $report_dir ${eco_to}_drc.rpt] -verbose 1
+  check_antennas -report_file [file join $report_dir ${eco_to}_antennas.rpt]
+}
 write_db [file join $build_dir $eco_to.odb]
+if {[info exists ::env(ECO_DETAIL)] && !$::env(ECO_DETAIL)} { exit }
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set report [file join $report_dir ${eco_to}_after.rpt]
