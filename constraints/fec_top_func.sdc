@@ -115,21 +115,24 @@ set_output_delay -clock cfg_clk_out -max [budget 0.55 $cfg_period] [get_ports -f
 set_output_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == output" s_axi_*]
 
 # West: scan ports
-# With scan_en low the chains carry nothing, so neither the scan ports nor
-# the partitions' scan inputs, which the top's chains feed from far away,
-# are timed in this mode. The shift constraints time the chains on
-# scan_clk, with a lockup latch wherever a chain changes clock.
+# With scan_en low the chains carry nothing, so the scan ports are not
+# timed in this mode. The shift constraints time the chains on scan_clk,
+# with a lockup latch wherever a chain changes clock.
 # Before the chains are stitched the scan ports are tied off and none of
 # these paths exist. The lockup latches that the flow puts where a chain
 # changes clock carry data only in shift mode.
 set_input_delay {*}$core_clock 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# Links into a partition cross from core_clk to the partition's rx_clk, so
+# they get a bound of one core period instead of a false path.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
-  set_false_path -through [get_pins u_port*/scan_in*]
-  set_false_path -from $lockups
+  set_max_delay -ignore_clock_latency -through [get_pins u_port*/scan_in*] $core_period
+  set_false_path -hold -through [get_pins u_port*/scan_in*]
+  set_max_delay -ignore_clock_latency -from $lockups $core_period
+  set_false_path -hold -from $lockups
 }
 
 # Resets

@@ -577,10 +577,19 @@ target where one lies within 60 um, else from the net ahead of the nearest
 leaf. Taps are only taken where buffers alone lie between them and the root,
 never behind a clock gate.
 
-The top's hold is repaired in a session that loads FF alone. With SS and FF
+In scan mode the cfg clock mux passes scan_clk, and from its pin it reached
+the cfg flops 530 ps before the core flops, which scan_clk reaches through the
+core register tree. The top's ECO therefore gives the cfg mux a scan_clk gate
+of its own, fed from the register tree near the mux and a few BUFx4, at the
+arrival that the mux output has in the functional mode. In scan mode that net
+carries scan_clk, so the logic is unchanged.
+
+The top's hold is repaired in sessions that load one corner each. With SS and FF
 in one session, OpenSTA gives the capture side of a generated clock its SS
 latency at FF, and the repair then chased misses of up to 350 ps on the cfg
-and forwarded-clock paths that no single-corner analysis shows.
+and forwarded-clock paths that no single-corner analysis shows. The clock
+stage repairs FF alone, and the ECO repairs SS and then FF, each on the
+routed layout's extracted parasitics.
 
 cfg_clk rises on a core_clk rising edge. The paths between cfg_clk and core_clk
 are synchronous and timed in full. A pulse of one cfg_clk cycle lasts two

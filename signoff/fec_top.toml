@@ -78,12 +78,6 @@ modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through reset_sync in clock_ctrl and in each port column"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "in scan mode the tester drives the resets straight past the synchronizers"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in", "scan_lockup_*"]
 to = ["u_port*.scan_in"]
