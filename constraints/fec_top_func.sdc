@@ -124,10 +124,13 @@ set_output_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == outp
 set_input_delay {*}$core_clock 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
 # Links into a partition cross from core_clk to the partition's rx_clk, so
-# they get a bound of one core period instead of a false path.
+# they get a bound of one core period instead of a false path. The scan
+# inputs, which feed partitions first and carry data only in shift mode, are
+# bounded by the scan period.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_false_path -from [get_ports scan_in*]
+  set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 10000.0
+  set_false_path -hold -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
   set_max_delay -ignore_clock_latency -through [get_pins u_port*/scan_in*] $core_period
   set_false_path -hold -through [get_pins u_port*/scan_in*]

@@ -5,6 +5,27 @@ set corner [load_design]
 set design [current_design]
 set mode [setting TIMING_MODE]
 
+# Partition exceptions
+# The top's constraints see each partition as its timing model, so they
+# carry none of the partition's own exceptions. On the flat layout the
+# crossings between each port's rx_clk and core_clk, which all end in
+# synchronizers, are bounded as the partition's constraints bound them.
+if {$design eq "fec_top" && $mode eq "func"} {
+  set core_period [get_property [get_clocks core_clk] period]
+  foreach clock [get_clocks -quiet rx_clk_*] {
+    set_max_delay -ignore_clock_latency -from $clock -to [get_clocks core_clk] $core_period
+    set_false_path -hold -from $clock -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $clock $core_period
+    set_false_path -hold -from [get_clocks core_clk] -to $clock
+  }
+}
+# In shift mode the partition's constraints leave the hold of its
+# synchronizers' first stages unchecked, since with scan_en high those D
+# pins carry nothing.
+if {$design eq "fec_top" && $mode eq "shift"} {
+  set_false_path -hold -to [get_pins -hierarchical {*_sync.stage*/D}]
+}
+
 # Link
 # The netlists carry taps and fill, which have no Liberty. Any other cell
 # without a model would leave its paths untimed.
