@@ -136,6 +136,24 @@ run on that layout.
      - 0
      - 21 (router)
      - 147,448 with the partitions
+   * - port-eco-2
+     - fec_port
+     - sign-off (OPEN)
+     - +9.7
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 8,701 (56.08% utilization)
+   * - top-route-2
+     - fec_top
+     - sign-off (FAIL)
+     - +117.9
+     - 0
+     - -7.3 at SS (3 endpoints), -1.5 at FF (1)
+     - 0
+     - 0 (router), 0 (deck, 387 of 1,932 windows)
+     - 3,495 standard cells (26,599 cells)
 
 Records:
 
@@ -147,6 +165,10 @@ Records:
   pin, the cfg divider and the forwarded clock.
 * ``first-full-pass.rst``: both levels through sign-off, the ECO stage and the
   project's own checks.
+* ``second-full-pass.rst``: the partition's second ECO round on extracted
+  parasitics, and the top rebuilt with a reset synchronizer per column, a
+  clock tree that keeps its balance across corners and hold repaired one
+  corner a session.
 
 * ``first-synthesis-and-placement.rst``: size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.

@@ -15,23 +15,26 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` (run top-route-1) and `fec_port` (run port-route-2) after detailed
+`fec_top` (run top-route-2) and `fec_port` (run port-eco-2) after detailed
 routing and fill: the eight partitions in one row along the south edge, the
 elastic store macros and the top's logic on the north strip; in the partition
 the FIFO macros in the south corners and the codeword buffer macros on the west
-and east edges. Drawn by `make pictures`.
+and east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
-**Status: not signed off.** Both levels are routed and streamed to GDS. The
-partition has run the full sign-off in both modes; the top's run was stopped
-after its first groups, because the RTL that its layout was built from was
-withdrawn (runs/first-full-pass.rst). The RTL is not frozen yet. The open
-items are listed in `signoff/pending` and under "What is open".
+**Status: not signed off.** Both levels are routed, streamed to GDS and run
+through the sign-off command in both modes (run record "Second full pass"). The
+partition's verdict is OPEN, with the drop on VSS and the RTL comparison
+open. The top fails: its gate-level runs fail from random starts, its drop
+is 5 to 7%, and a few pins miss slew and hold by small margins. The RTL is
+not frozen. Every miss is listed in `signoff/pending` and under "What is
+open".
 
 ## Targets and results
 
-Figures of the first full pass. Timing is at SS for setup and at SS and FF for
-hold, with extracted parasitics, 5% OCV and the SRAMs' typical-only views, so
-SRAM paths are estimates.
+Timing is at SS for setup and at SS and FF for hold, with extracted
+parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
+estimates. Sign-off figures are those of the recorded runs of port-eco-2 and
+top-route-2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,60 +45,75 @@ SRAM paths are estimates.
 | No control output unknown after reset | none | none | `make -C tests/xcheck` |
 | Line and branch coverage | 90% | 100% lines, 99.4% branches | sign-off `coverage`, both levels |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (top's draw) | sign-off `mutants` |
-| Partition setup at SS, both modes | met | +9.3 ps | port-route-2 sign-off |
-| Partition hold at SS and FF, both modes | met | -0.85 ps at FF on one scan shift endpoint, +11.8 ps at SS | port-route-2 sign-off |
-| Top setup and hold, both modes | met | not reported: the run was stopped | top-route-1 |
-| Flat timing over the hierarchy | met | not judged: 49 nets without parasitics | `make check-flat` |
-| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.95% | `make check-utilization` |
-| Partition size | about 26,000 cells | 61,631 placed cells (59,926 at synthesis) | port-route-2 |
-| Top's own size | about 12,000 cells | 29,565 logic cells after routing (13,894 at synthesis) | top-route-1 |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 816 to 845 ps | `make check-clocks-flat`, top-route-1 |
-| rx_clk insertion | at most 350 ps | 167 ps | `make check-clocks-flat`, top-route-1 |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 224.5 ps | `make check-clocks-flat`, top-route-1 |
-| Skew per domain in a partition | 80 ps | core_clk 47.2 ps, rx_clk 101.8 ps | `make check-clocks-port`, port-route-2 |
-| core_clk skew over the hierarchy | 100 ps | 400.6 ps | `make check-clocks-flat`, top-route-1 |
-| Hold-buffer area | at most 8% per level | 2.41% partition, 19.21% top | `make check-hold` |
-| SLVT share | at most 32% per level | 7.23% partition, 5.91% top | `make check-slvt` |
-| Static IR drop | 1.2% partition, 1.8% top | 1.75% partition (VSS), top not run | sign-off `ir` |
-| DRC and LVS | clean | partition clean; top routed with 21 router violations, decks not run | sign-off `drc`, `lvs` |
-| Scan shift through every chain | passes | partition: 4 chains pass on the routed netlist; top: not run on the routed netlist | `make -C tests/scan` |
+| Partition setup at SS, both modes | met | +9.7 ps | port-eco-2 sign-off |
+| Partition hold at SS and FF, both modes | met | +5.3 ps at FF | port-eco-2 sign-off |
+| Top setup at SS, both modes | met | +117.9 ps | top-route-2 sign-off |
+| Top hold at SS and FF, both modes | met | -7.3 ps at SS on 3 endpoints, -1.5 ps at FF on 1, -1.0 ps in shift on 2 | top-route-2 sign-off |
+| Gate-level simulation of the top | passes | every run fails at 471 ns on a partition assertion (port 5) | top-route-2 sign-off |
+| Flat timing over the hierarchy | met | setup +1.2 ps at SS; hold misses on output ports only (-87 ps at FF), whose budgets the flat session counts differently | `make check-flat` |
+| Partition utilization (cells and taps over the core less macros) | 56% within one point | 56.08% | `make check-utilization` |
+| Partition size | about 26,000 cells | 61,654 placed cells (59,926 at synthesis) | port-eco-2 |
+| Top's own size | about 12,000 cells | 26,599 logic cells after routing | top-route-2 |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 828 to 883 ps | `make check-clocks-flat`, top-route-2 |
+| rx_clk insertion | at most 350 ps | 168 ps | `make check-clocks-flat`, top-route-2 |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 136.7 ps | `make check-clocks-flat`, top-route-2 |
+| Skew per domain | 80 ps | core_clk 47.0 ps in each partition, rx_clk 27.4 ps, cfg_clk 49.1 ps | `make check-clocks-flat`, top-route-2 |
+| core_clk skew over the hierarchy | 100 ps | 426 ps (top registers 484 to 800 ps, partition flops 808 to 910 ps) | `make check-clocks-flat`, top-route-2 |
+| Hold-buffer area | at most 8% per level | 2.64% partition, 15.08% top | `make check-hold` |
+| SLVT share | at most 32% per level | 7.23% partition, 6.18% top | `make check-slvt` |
+| Static IR drop | 1.2% partition, 1.8% top | 1.75% partition (VSS), 5.20% VDD and 6.97% VSS top | sign-off `ir` |
+| DRC and LVS | clean | partition clean; top: router clean, deck clean on 387 of its 1,932 windows, LVS passes | sign-off `drc`, `lvs` |
+| Scan shift through every chain | passes | partition: 4 chains pass; top: 16 chains pass on the first netlist of top-route-2 | `make -C tests/scan` |
 
 The hold-buffer table by cause for each level is written by `make check-hold`
-to `build/checks/<level>/hold_buffers.md`; the first full pass is quoted in
-runs/first-full-pass.rst.
+to `build/checks/<level>/hold_buffers.md` and quoted in the run record
+"Second full pass".
 
 ## RTL freeze
 
-Not declared. The partition's RTL has not changed since its first synthesis
-and its layout passes gate-level simulation, but the top's reset needs a change
-that synthesis keeps (a synchronizer per column merged into one in the first
-attempt), and the top's layout must be rebuilt from it before the outlines can
-join the limits. The outlines of this pass are a partition core of
-92.88 x 177.12 um (die 97.20 x 181.44 um) at 55.95% utilization, and a top die
-of 839.81 x 228.42 um.
+Not declared. The top's gate-level runs fail from random starts on an
+assertion inside partition 5 while the RTL bench passes, and until the cause
+is known an RTL change cannot be ruled out. The outlines of this pass are a
+partition core of 92.88 x 177.12 um (die 97.20 x 181.44 um) at 56.08%
+utilization, and a top die of 839.81 x 228.42 um. The last RTL change is the
+per-column core reset synchronizer (`column_reset`), made because one
+synchronized reset missed the far columns by 197 ps at top placement.
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top must be rebuilt from synthesis with the current RTL, with the core
-  clock mux and the west pins at the west end of the top strip (the mux landed
-  inside partition 0), the scan outputs stitched with one driver, and
-  [[allow]] and [[crossing]] entries for the AXI constants and the top's
-  resets. Its sign-off run then has to go through.
-- core_clk insertion (816 to 845 ps against 545 to 595 ps) and skew over the
-  hierarchy (401 ps): the window was set for a 664 um die; the top's clock
-  stage estimates wires that extraction finds faster, and the top's registers
-  land 100 ps early. rx_clk skew in the partition (102 ps) and cfg_clk skew
-  (189 ps) miss 80 ps.
-- The core reset's reach across the top (-197 ps at placement).
-- Partition: one hold miss of 0.85 ps at FF, 17 slew misses at FF, IR drop
-  1.75% on VSS against 1.2%, and the `rtl` check's unproved points.
+- The top's gate-level runs: every run of the synthesized and the final
+  netlist stops at 471 ns on the transcoder's `message_end` assertion in
+  partition 5, from all three random starts; the cause is not found.
+- The top's drop: 5.2% on VDD and 7.0% on VSS against 1.8%. The top's grid
+  has no straps over the partitions, so their M5 straps are fed from their
+  edges alone. The partition's own drop on VSS is 1.75% against 1.2%.
+- A last ECO round at the top for two slew pins, one port buffer's load and
+  six hold endpoints of 1 to 7 ps, and the clock slew of the counters' gated
+  clocks at TT (82 ps against 60).
+- core_clk insertion (828 to 883 ps against 545 to 595 ps) and skew over the
+  hierarchy (426 ps): the window was set for a 664 um die and a core_clk pin
+  in the middle of it; with the pin at the west end of an 840 um die the
+  partition branch alone reaches the pins at about 600 ps.
+- Hold buffers at the top are 15.08% of its cell area, 12.4 points of them on
+  the partitions' pins. Each partition's rx inputs need about 50 ps at FF,
+  because the partition's rx flops see rx_clk some 90 ps after its pin; the
+  partition's own port budgets count from its tree and hide this.
+- In shift mode the top sees the partitions through their functional timing
+  views, so the top's scan inputs are untimed in that mode; a shift-mode view
+  of the partition is needed.
+- The partition's `rtl` check cannot match 81 registers that synthesis
+  merged, and leaves their cones unproved.
+- Flat timing judges the top's port budgets against the mean arrival over
+  all flops, partitions included, which lies about 100 ps later than the
+  top's registers alone, so its port figures differ from sign-off's.
 - The formal property on the input FIFO is undecided (abc pdr, 40 minutes).
-- Capture-mode timing and per-domain capture clocks (doc/design_review.rst).
+- Capture-mode timing and per-domain capture clocks (Design review, case S2).
 - The partition is 2.3 times the planned cell count and the die 3.7:1 instead
   of 3:1; that change has not had an independent design review.
-- CI takes longer than its 20-minute aim, mostly the mutant draw.
+- `make signoff` has not been run from a clean checkout in one go; the stages
+  of this pass ran one by one. CI takes longer than its 20-minute aim.
 
 ## Layout of the repository
 
@@ -117,8 +135,9 @@ Each miss stands in `signoff/pending` with its figure. In short:
 Synthesis runs in OpenROAD-flow-scripts. Our own stages follow, each saving a
 database in `build/<level>/`: floorplan, power grid, placement with scan
 stitching, clock tree with its trim, global route with repair and antenna
-diodes, detailed route, an ECO stage for the last slew and hold misses, and
-fill. KLayout streams the GDS. The partition's views for the top (abstract LEF,
+diodes, detailed route, ECO rounds on the routed layout's extracted
+parasitics for the last slew and hold misses (at the top one corner a
+session), and fill. KLayout streams the GDS. The partition's views for the top (abstract LEF,
 Liberty at SS, TT and FF, netlist and SPEF) are written one corner a session.
 
 | Target | What it builds |
