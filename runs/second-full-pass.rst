@@ -188,9 +188,12 @@ What the misses show:
   471 ns, from each of the three random starts, on the transcoder's
   ``message_end`` assertion in partition 5, which the top's netlist simulates
   from its RTL. The RTL bench passes all 21 runs and the partition's own
-  gate-level runs pass, so the fault lies in how the top's netlist and the
-  partition meet under a random initial state. It was not found in this
-  pass, and it keeps the RTL from being frozen.
+  gate-level runs pass. The RTL bench was then run by hand from the same
+  random start (``+verilator+rand+reset+2``, seed 1): it stops at the same
+  471 ns on ``row_ctrl``'s occupancy assertion in port 0. The fault therefore
+  lies in the RTL's behaviour from a random initial state, which the bench's
+  own runs, started from zeros, do not exercise. Its cause was not found in
+  this pass, and it keeps the RTL from being frozen.
 * ``ir``: 5.20% on VDD and 6.97% on VSS, in the middle of the partitions. The
   top's partition grid only connects M5 to M6, and the core grid's straps stop
   at the partitions, so each partition is fed from its north and south edges

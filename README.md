@@ -71,9 +71,9 @@ to `build/checks/<level>/hold_buffers.md` and quoted in the run record
 
 ## RTL freeze
 
-Not declared. The top's gate-level runs fail from random starts on an
-assertion inside partition 5 while the RTL bench passes, and until the cause
-is known an RTL change cannot be ruled out. The outlines of this pass are a
+Not declared. The top's gate-level runs fail from random starts, and the
+RTL itself fails the same way when the bench is started from a random state,
+so an RTL change is expected. The outlines of this pass are a
 partition core of 92.88 x 177.12 um (die 97.20 x 181.44 um) at 56.08%
 utilization, and a top die of 839.81 x 228.42 um. The last RTL change is the
 per-column core reset synchronizer (`column_reset`), made because one
@@ -85,7 +85,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
 
 - The top's gate-level runs: every run of the synthesized and the final
   netlist stops at 471 ns on the transcoder's `message_end` assertion in
-  partition 5, from all three random starts; the cause is not found.
+  partition 5, from all three random starts. The RTL bench, run by hand from
+  the same random start, stops at the same time on `row_ctrl`'s occupancy
+  assertion in port 0, so the RTL misbehaves from a random initial state;
+  the bench's own runs start from zeros and pass. The cause is not found.
 - The top's drop: 5.2% on VDD and 7.0% on VSS against 1.8%. The top's grid
   has no straps over the partitions, so their M5 straps are fed from their
   edges alone. The partition's own drop on VSS is 1.75% against 1.2%.
