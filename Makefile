@@ -63,14 +63,18 @@ ci-layout:
 
 # Full sign-off from a clean checkout: both levels to GDS and their views,
 # the sign-off command on each level, then the project's own checks on the
-# routed layouts. Runs for hours; -k keeps going past a failed check so that
-# every miss is reported.
+# routed layouts. Runs for hours. The partition is judged while the top is
+# built on its views (six jobs beside the router's eight threads). A failed
+# verdict or check does not stop the run, so that every miss is reported,
+# and the run fails at the end.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-port signoff-top signoff-checks handoff
 signoff:
-	$(MAKE) signoff-port
-	$(MAKE) signoff-top
-	$(MAKE) -k signoff-checks
+	rc=0; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=6 signoff-port $(TOP_DIR)/final.gds || rc=1; \
+	$(MAKE) signoff-top || rc=1; \
+	$(MAKE) -k signoff-checks || rc=1; \
+	echo "make signoff: exit $$rc"; exit $$rc
 
 signoff-port: $(PORT_DIR)/final.gds views-port
 	signoff run signoff/fec_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_port
