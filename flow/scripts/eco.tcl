@@ -227,18 +227,28 @@ if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 # parasitics are read again for hold.
 # A later round adds no net ahead of the repair and keeps the extracted
 # parasitics, with a margin (ECO_DESIGN_MARGIN, percent) for the new route.
+# repair_design cannot buffer a net that has only extracted parasitics. It
+# found a port buffer's 724 um net at 99.9% of its load limit and left it
+# as it was (no estimate, wire load models). ECO_DESIGN_ESTIMATE names the
+# estimate to repair on, and the extracted parasitics are read again after
+# it. The global route's estimate fails on nets that the router patched
+# (RSZ-0074), so the top uses placement estimates. These read that net
+# under 90% of its limit, so load takes a margin of its own (ECO_CAP_MARGIN).
 set new_nets [expr {$port_buffers > 0 || ([info exists ::env(ECO_SHIFT_CLOCK)] && $::env(ECO_SHIFT_CLOCK))}]
 set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   if {$design eq "fec_top"} {
     unset_case_analysis [get_ports {scan_mode scan_clk}]
-    if {$new_nets} { estimate_parasitics -placement }
   }
-  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  set design_estimate [expr {[info exists ::env(ECO_DESIGN_ESTIMATE)] ? $::env(ECO_DESIGN_ESTIMATE) : ""}]
+  if {$new_nets && $design eq "fec_top"} { set design_estimate placement }
+  if {$design_estimate ne ""} { estimate_parasitics -$design_estimate }
+  set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : $design_margin}]
+  repair_design -slew_margin $design_margin -cap_margin $cap_margin
   if {$design eq "fec_top"} {
     set_case_analysis 0 [get_ports {scan_mode scan_clk}]
-    if {$new_nets && [info exists ::env(ECO_SPEF)]} { read_extracted }
   }
+  if {$design_estimate ne "" && [info exists ::env(ECO_SPEF)]} { read_extracted }
 }
 if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
   set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]

@@ -48,9 +48,11 @@ if {$corner eq "SS"} {
   write_verilog [file join $build_dir fec_port.v]
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef $spef
-} else {
-  read_spef $spef
 }
+# Extraction leaves timing without parasitics until the SPEF is read. The SS
+# model was once written before it, and gave the partition's pins their gate
+# load alone (2.3 fF on a scan input that loads 14.3 fF).
+read_spef $spef
 
 write_timing_model -library_name fec_port_$role -cell_name fec_port [file join $build_dir fec_port_$role.lib]
 report_checks -path_delay min_max -format end -endpoint_count 3 > [file join $build_dir reports views_$role.rpt]
