@@ -6,6 +6,8 @@ OPENROAD ?= openroad
 FLOW_THREADS ?= 4
 OPENROAD_STAGE = /usr/bin/time -f "elapsed %e s, peak %M kB" $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init
 
+include $(FLOW_ROOT)/flow/stamps.mk
+
 # DFFHQx4 has no scan twin, so every plain flop must map to DFFHQN. The
 # platform overwrites DONT_USE_CELLS from its own config, hence the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -27,6 +29,11 @@ PORT_STAGE = cd $(PORT_DIR) && DESIGN_NAME=fec_port \
              FLOW_BUILD=$(PORT_DIR) FLOW_ROOT=$(FLOW_ROOT) \
              FLOW_SDC=$(FLOW_ROOT)/constraints/fec_port_flow.sdc
 
+# Sources by their content stamps
+port_stamps = $(call stamps,$(PORT_DIR),$(1))
+$(PORT_DIR)/stamps/%.md5: FORCE
+	+@$(write_stamp)
+
 .PHONY: synth-port floorplan-port pdn-port place-port abstract-port check-port clean-port
 
 synth-port: $(PORT_DIR)/results/1_synth.odb
@@ -34,17 +41,17 @@ floorplan-port: $(PORT_DIR)/2_floorplan.odb
 pdn-port: $(PORT_DIR)/3_pdn.odb
 place-port: $(PORT_DIR)/4_place.odb
 
-$(PORT_DIR)/results/1_synth.odb: $(PORT_VERILOG) $(FLOW_ROOT)/flow/fec_port/config.mk
+$(PORT_DIR)/results/1_synth.odb: $(call port_stamps,$(PORT_VERILOG) $(FLOW_ROOT)/flow/fec_port/config.mk)
 	mkdir -p $(PORT_DIR)/logs
 	( time $(PORT_ORFS) synth ) > $(PORT_DIR)/logs/1_synth.log 2>&1
 
-$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/results/1_synth.odb $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/load.tcl
+$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/results/1_synth.odb $(call port_stamps,$(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/load.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
-$(PORT_DIR)/3_pdn.odb: $(PORT_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl
+$(PORT_DIR)/3_pdn.odb: $(PORT_DIR)/2_floorplan.odb $(call port_stamps,$(FLOW_SCRIPTS)/pdn.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/3_pdn.log $(FLOW_SCRIPTS)/pdn.tcl
 
-$(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl
+$(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(call port_stamps,$(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/4_place.log $(FLOW_SCRIPTS)/place.tcl
 
 # Clock tree, routing and fill
@@ -54,28 +61,28 @@ cts-port: $(PORT_DIR)/5_cts.odb
 grt-port: $(PORT_DIR)/6_grt.odb
 route-port: $(PORT_DIR)/final.odb
 
-$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl
+$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(call port_stamps,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
 
-$(PORT_DIR)/6_grt.odb: $(PORT_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+$(PORT_DIR)/6_grt.odb: $(PORT_DIR)/5_cts.odb $(call port_stamps,$(FLOW_SCRIPTS)/global_route.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
-$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_grt.odb $(call port_stamps,$(FLOW_SCRIPTS)/detail_route.tcl)
 	$(PORT_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(PORT_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
-$(PORT_DIR)/7_eco.odb: $(PORT_DIR)/7_route.odb $(FLOW_SCRIPTS)/eco.tcl
+$(PORT_DIR)/7_eco.odb: $(PORT_DIR)/7_route.odb $(call port_stamps,$(FLOW_SCRIPTS)/eco.tcl)
 	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 # Second ECO round on the first round's extracted parasitics
-$(PORT_DIR)/7_eco.spef: $(PORT_DIR)/7_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+$(PORT_DIR)/7_eco.spef: $(PORT_DIR)/7_eco.odb $(call port_stamps,$(FLOW_SCRIPTS)/extract.tcl)
 	$(PORT_STAGE) EXTRACT_FROM=7_eco $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-$(PORT_DIR)/7_eco2.odb: $(PORT_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
+$(PORT_DIR)/7_eco2.odb: $(PORT_DIR)/7_eco.spef $(call port_stamps,$(FLOW_SCRIPTS)/eco.tcl)
 	$(PORT_STAGE) ECO_FROM=7_eco ECO_TO=7_eco2 ECO_SPEF=7_eco.spef \
 	  $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
 
-$(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco2.odb $(FLOW_SCRIPTS)/final.tcl
+$(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco2.odb $(call port_stamps,$(FLOW_SCRIPTS)/final.tcl)
 	$(PORT_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # GDS through KLayout. The SRAM macros of the kit have an abstract only.
@@ -90,7 +97,7 @@ KIT_GDS = $(KIT_GDS_DIR)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS_DIR)/asap7sc7p5t
 
 .PHONY: gds-port
 gds-port: $(PORT_DIR)/final.gds
-$(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/stream_gds.py
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(call port_stamps,$(FLOW_SCRIPTS)/stream_gds.py)
 	$(STREAM_GDS) --def $(PORT_DIR)/final.def --top fec_port --lef $(KIT_LEFS) --gds $(KIT_GDS) \
 	  --out $@ > $(PORT_DIR)/logs/9_gds.log 2>&1
 
@@ -98,7 +105,7 @@ $(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/stream_gds.py
 .PHONY: views-port
 views-port: $(PORT_DIR)/fec_port_slow.lib $(PORT_DIR)/fec_port_typical.lib $(PORT_DIR)/fec_port_fast.lib
 
-$(PORT_DIR)/fec_port_slow.lib: $(PORT_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_ROOT)/constraints/fec_port_func.sdc
+$(PORT_DIR)/fec_port_slow.lib: $(PORT_DIR)/final.odb $(call port_stamps,$(FLOW_SCRIPTS)/views.tcl $(FLOW_ROOT)/constraints/fec_port_func.sdc)
 	$(PORT_STAGE) VIEW_CORNER=SS $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/views_slow.log $(FLOW_SCRIPTS)/views.tcl
 
 $(PORT_DIR)/fec_port_typical.lib: $(PORT_DIR)/fec_port_slow.lib
@@ -136,6 +143,10 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fec_top/config.mk \
 TOP_STAGE = cd $(TOP_DIR) && DESIGN_NAME=fec_top FLOW_BUILD=$(TOP_DIR) FLOW_ROOT=$(FLOW_ROOT) \
             PORT_VIEWS=$(PORT_DIR) FLOW_SDC=$(FLOW_ROOT)/constraints/fec_top_flow.sdc
 
+top_stamps = $(call stamps,$(TOP_DIR),$(1))
+$(TOP_DIR)/stamps/%.md5: FORCE
+	+@$(write_stamp)
+
 .PHONY: synth-top synth-top-netlist floorplan-top pdn-top place-top check-top clean-top
 
 synth-top: $(TOP_DIR)/results/1_synth.odb
@@ -145,21 +156,21 @@ place-top: $(TOP_DIR)/4_place.odb
 
 # The netlist for early sign-off, without the partition's views
 synth-top-netlist: $(TOP_DIR)/results/1_2_yosys.v
-$(TOP_DIR)/results/1_2_yosys.v: $(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk
+$(TOP_DIR)/results/1_2_yosys.v: $(call top_stamps,$(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk)
 	mkdir -p $(TOP_DIR)/logs
 	( time $(TOP_ORFS) $(TOP_DIR)/results/1_2_yosys.v ) > $(TOP_DIR)/logs/1_2_yosys.log 2>&1
 
-$(TOP_DIR)/results/1_synth.odb: $(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk $(PORT_DIR)/fec_port_slow.lib
+$(TOP_DIR)/results/1_synth.odb: $(call top_stamps,$(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk) $(PORT_DIR)/fec_port_slow.lib
 	mkdir -p $(TOP_DIR)/logs
 	( time $(TOP_ORFS) synth ) > $(TOP_DIR)/logs/1_synth.log 2>&1
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/results/1_synth.odb $(FLOW_SCRIPTS)/floorplan_top.tcl $(FLOW_SCRIPTS)/load.tcl
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/results/1_synth.odb $(call top_stamps,$(FLOW_SCRIPTS)/floorplan_top.tcl $(FLOW_SCRIPTS)/load.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan_top.tcl
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_top.tcl
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(call top_stamps,$(FLOW_SCRIPTS)/pdn_top.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/3_pdn.log $(FLOW_SCRIPTS)/pdn_top.tcl
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(call top_stamps,$(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/4_place.log $(FLOW_SCRIPTS)/place.tcl
 
 .PHONY: cts-top grt-top route-top gds-top power-feed
@@ -169,14 +180,14 @@ route-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
 # The top's hold is repaired in a session with FF alone (hold.tcl)
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/hold.tcl
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(call top_stamps,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/hold.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_hold.log $(FLOW_SCRIPTS)/hold.tcl
 
-$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(call top_stamps,$(FLOW_SCRIPTS)/global_route.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/6_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(call top_stamps,$(FLOW_SCRIPTS)/detail_route.tcl)
 	$(TOP_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(TOP_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
@@ -184,10 +195,10 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl
 # repairs hold with one corner a session, for the reason given in cts.tcl:
 # SS first (with the port buffers, slew and the shift-mode cfg clock), then
 # FF, which routes every net again
-$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(FLOW_SCRIPTS)/extract.tcl
+$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call top_stamps,$(FLOW_SCRIPTS)/extract.tcl)
 	$(TOP_STAGE) EXTRACT_FROM=7_route $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-$(TOP_DIR)/7_eco_ss.odb: $(TOP_DIR)/7_route.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_tap.tcl
+$(TOP_DIR)/7_eco_ss.odb: $(TOP_DIR)/7_route.spef $(call top_stamps,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_tap.tcl)
 	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=SS ECO_TO=7_eco_ss ECO_DETAIL=0 ECO_SHIFT_CLOCK=1 \
 	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco_ss.log $(FLOW_SCRIPTS)/eco.tcl
 
@@ -198,11 +209,11 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco_ss.odb
 # Second round on the first round's extracted parasitics. The clock leaf
 # drivers are sized at TT, where the clock slew limit applies; slew and load
 # at every corner; hold at SS, then at FF with every net routed again.
-$(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+$(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(call top_stamps,$(FLOW_SCRIPTS)/extract.tcl)
 	$(TOP_STAGE) EXTRACT_FROM=7_eco $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract2.log $(FLOW_SCRIPTS)/extract.tcl
 
 TOP_ECO2 = $(TOP_STAGE) ECO_SPEF=7_eco.spef ECO_DETAIL=0
-$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
+$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(call top_stamps,$(FLOW_SCRIPTS)/eco.tcl)
 	$(TOP_ECO2) ECO_FROM=7_eco ECO_TO=7_eco2_clock ECO_CORNERS=TT ECO_CLOCK_SLEW=54 ECO_REPAIR=0 ECO_HOLD=0 \
 	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco2_clock.log $(FLOW_SCRIPTS)/eco.tcl
 	$(TOP_ECO2) ECO_FROM=7_eco2_clock ECO_TO=7_eco2_design ECO_CORNERS="SS TT FF" ECO_DESIGN_MARGIN=10 ECO_CAP_MARGIN=25 \
@@ -214,10 +225,10 @@ $(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(FLOW_SCRIPTS)/eco.tcl
 	  ECO_REROUTE_ALL=1 $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init -log $(TOP_DIR)/logs/7_eco2.log \
 	  $(FLOW_SCRIPTS)/eco.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco2.odb $(FLOW_SCRIPTS)/final.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco2.odb $(call top_stamps,$(FLOW_SCRIPTS)/final.tcl)
 	$(TOP_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(FLOW_SCRIPTS)/stream_gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(call top_stamps,$(FLOW_SCRIPTS)/stream_gds.py)
 	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \
 	  --gds $(KIT_GDS) $(PORT_DIR)/final.gds --out $@ > $(TOP_DIR)/logs/9_gds.log 2>&1
 

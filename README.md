@@ -168,6 +168,18 @@ Liberty at SS, TT and FF, netlist and SPEF) are written one corner a session.
 | `make check-layout` | Our own layout checks on the routed levels |
 | `make pictures` | The layout pictures above |
 
+Make decides on the content of the sources, not on their dates, because every
+checkout gives the sources new dates while `build/` is kept. Each stage depends
+on an MD5 stamp of each source it reads, kept in `build/<level>/stamps/`, and a
+stamp is replaced only when the content differs. A new checkout over a kept
+build folder therefore reruns only the stages whose sources changed. The first
+run on a build folder from before the stamps still decides by dates, since a
+new stamp takes the date of its source. The stamp rules also run under
+`make -n` and `make -q`, so a plan lists only the stages that would run.
+Settings written into the rules themselves (the ECO rounds' variables) and
+the kit's files are not stamped, so a change there needs the stage's product
+removed by hand.
+
 ## Test command
 
     make ci
