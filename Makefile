@@ -77,10 +77,10 @@ signoff:
 	echo "make signoff: exit $$rc"; exit $$rc
 
 signoff-port: $(PORT_DIR)/final.gds views-port
-	signoff run signoff/fec_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_port
+	signoff run signoff/fec_port.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/fec_port
 
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_top
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/fec_top
 
 signoff-checks: check-layout checks
 	$(MAKE) -C tests/scan PORT_NETLIST=$(abspath $(BUILD))/signoff/fec_port/layout/final.v \

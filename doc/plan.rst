@@ -888,6 +888,20 @@ The flow uses LVT first and SLVT on critical paths, with SLVT at most 32% of the
 cells at each level. Hold buffers take at most 8% of the standard-cell area at
 each level, reported by cause (domain crossing, macro pin, scan shift, other).
 
+Partition views
+---------------
+
+The top reads each partition through a LEF abstract, a Liberty timing model
+for each corner, its netlist and its SPEF. Each model is written in an
+OpenROAD session of its own, from the routed partition with its extracted
+SPEF read, and the SS session also writes the abstract, the netlist and the
+SPEF. The models carry the partition's internal clock latency and its wires.
+For the layout of run port-eco-2 the SS model gives core_clk a clock tree path
+of up to 294 ps and a scan input a load of 14.1 fF. A model written before the
+SPEF is read holds gate loads and cell delays alone (195 ps and 2.3 fF there),
+and the top then closes against a partition some 100 ps faster than the
+routed one.
+
 Project checks
 ==============
 
