@@ -234,6 +234,9 @@ if {![info exists ::env(ECO_SPEF)]} { estimate_parasitics -placement }
 # it. The global route's estimate fails on nets that the router patched
 # (RSZ-0074), so the top uses placement estimates. These read that net
 # under 90% of its limit, so load takes a margin of its own (ECO_CAP_MARGIN).
+# Estimates also read a 113-pin select net of an elastic store under its
+# slew limit, which reached 358 ps at FF after the last route, so the drivers
+# are sized on the extracted parasitics first.
 set new_nets [expr {$port_buffers > 0 || ([info exists ::env(ECO_SHIFT_CLOCK)] && $::env(ECO_SHIFT_CLOCK))}]
 set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
@@ -241,6 +244,9 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     unset_case_analysis [get_ports {scan_mode scan_clk}]
   }
   set design_estimate [expr {[info exists ::env(ECO_DESIGN_ESTIMATE)] ? $::env(ECO_DESIGN_ESTIMATE) : ""}]
+  if {$design_estimate ne "" && !$new_nets} {
+    repair_design -slew_margin $design_margin -cap_margin $design_margin
+  }
   if {$new_nets && $design eq "fec_top"} { set design_estimate placement }
   if {$design_estimate ne ""} { estimate_parasitics -$design_estimate }
   set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : $design_margin}]
