@@ -71,8 +71,12 @@ $(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_grt.odb $(call port_stamps,$(FLOW_SCRIPTS
 	$(PORT_STAGE) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init \
 	  -log $(PORT_DIR)/logs/7_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
+# The router stopped on a flop's pin that the ECO's new neighbours had left
+# without an access point (DRT-1231), as it did at the top, so each round
+# routes every net again from the guides.
+PORT_ECO_ROUTE = ECO_REROUTE_ALL=1 /usr/bin/time -f "elapsed %e s, peak %M kB" $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init
 $(PORT_DIR)/7_eco.odb: $(PORT_DIR)/7_route.odb $(call port_stamps,$(FLOW_SCRIPTS)/eco.tcl)
-	$(PORT_STAGE) $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	$(PORT_STAGE) $(PORT_ECO_ROUTE) -log $(PORT_DIR)/logs/7_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 # Second ECO round on the first round's extracted parasitics
 $(PORT_DIR)/7_eco.spef: $(PORT_DIR)/7_eco.odb $(call port_stamps,$(FLOW_SCRIPTS)/extract.tcl)
@@ -80,7 +84,7 @@ $(PORT_DIR)/7_eco.spef: $(PORT_DIR)/7_eco.odb $(call port_stamps,$(FLOW_SCRIPTS)
 
 $(PORT_DIR)/7_eco2.odb: $(PORT_DIR)/7_eco.spef $(call port_stamps,$(FLOW_SCRIPTS)/eco.tcl)
 	$(PORT_STAGE) ECO_FROM=7_eco ECO_TO=7_eco2 ECO_SPEF=7_eco.spef \
-	  $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
+	  $(PORT_ECO_ROUTE) -log $(PORT_DIR)/logs/7_eco2.log $(FLOW_SCRIPTS)/eco.tcl
 
 $(PORT_DIR)/final.odb: $(PORT_DIR)/7_eco2.odb $(call port_stamps,$(FLOW_SCRIPTS)/final.tcl)
 	$(PORT_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(PORT_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl

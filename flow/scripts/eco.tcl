@@ -295,10 +295,10 @@ puts "eco: $port_buffers port buffers, [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir ${eco_to}_congestion.rpt]
 
-# At the top the router stopped on a pin of an untouched net that a new
-# neighbour had left without an access point (DRT-1231), which ends the
-# session. There every net loses its wires and is routed again from the
-# guides (ECO_REROUTE_ALL).
+# The router stopped on a pin of an untouched net that a new neighbour had
+# left without an access point (DRT-1231), which ends the session, at the top
+# and in the partition's first round on the frozen RTL. There every net loses
+# its wires and is routed again from the guides (ECO_REROUTE_ALL).
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   set rerouted 0
   foreach net [$block getNets] {
