@@ -66,13 +66,14 @@ ci-layout:
 # routed layouts. Runs for hours. The partition is judged while the top is
 # built on its views (six jobs beside the router's eight threads). A failed
 # verdict or check does not stop the run, so that every miss is reported,
-# and the run fails at the end.
+# and the run fails at the end. The top is judged only once it has a GDS,
+# so that a failed stage is not run twice.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-port signoff-top signoff-checks handoff
 signoff:
 	rc=0; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=6 signoff-port $(TOP_DIR)/final.gds || rc=1; \
-	$(MAKE) signoff-top || rc=1; \
+	if [ -e $(TOP_DIR)/final.gds ]; then $(MAKE) signoff-top || rc=1; else rc=1; fi; \
 	$(MAKE) -k signoff-checks || rc=1; \
 	echo "make signoff: exit $$rc"; exit $$rc
 
