@@ -85,4 +85,4 @@ and timing repair, wires estimated from placement:
      - +6.9
 
 The trim adds 706 BUFx4 cells (about 56 um2). These figures rest on
-placement-estimated wires; the routed figures are in ``runs.rst``.
+placement-estimated wires; the routed figures are in "Runs".

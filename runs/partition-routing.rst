@@ -46,7 +46,7 @@ Fix
 from the M4 track grid, so all its pins lie on tracks. At the top, the
 partitions step by a multiple of 0.432 um, which is on both the site grid and
 the 48 nm track grid, and the elastic store macros are moved onto the M4
-tracks the same way. The routed figures of the next run are in ``runs.rst``.
+tracks the same way. The routed figures of the next run are in "Runs".
 
 The partition was rerun from the floorplan with that fix and the outline sized
 from the measured growth (port-route-2).

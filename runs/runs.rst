@@ -181,32 +181,66 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck, 387 of 1,932 windows)
      - 3,576 standard cells (27,665 cells)
+   * - top-route-5 (partition SS model with its SPEF)
+     - fec_top
+     - sign-off, stopped after ``mutants`` (FAIL: 38 to 46 pins over the slew limit, port register clock spread 47.5 ps)
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - not recorded
+   * - top-route-6 (top-route-5's last round again)
+     - fec_top
+     - sign-off (OPEN)
+     - +67.1
+     - 0
+     - +2.6 at FF (shift)
+     - 0
+     - 0 (router), 0 (deck, 387 of 1,932 windows)
+     - 3,631 standard cells (28,352 cells)
+   * - clean-1 (``make signoff``, fresh clone)
+     - both
+     - partition's first ECO round (DRT-1231)
+     - 
+     - 
+     - 
+     - 0 (partition)
+     - 0 (partition's first route)
+     - 
 
 Records:
 
-* ``partition-clock-tree.rst``: the tree builder's delay chains, the leaf
+* "Partition clock tree": the tree builder's delay chains, the leaf
   trim and the buffered SRAM clock pins (port-cts-1 to port-cts-3).
-* ``partition-routing.rst``: detailed routing that stalled on off-grid SRAM
+* "Partition routing": detailed routing that stalled on off-grid SRAM
   pins, and the move onto the M4 tracks (port-route-1, port-route-2).
-* ``top-clock-tree.rst``: the top's partition branch, the clock mux beside its
+* "Top clock tree": the top's partition branch, the clock mux beside its
   pin, the cfg divider and the forwarded clock.
-* ``first-full-pass.rst``: both levels through sign-off, the ECO stage and the
+* "First full pass": both levels through sign-off, the ECO stage and the
   project's own checks.
-* ``second-full-pass.rst``: the partition's second ECO round on extracted
+* "Second full pass": the partition's second ECO round on extracted
   parasitics, and the top rebuilt with a reset synchronizer per column, a
   clock tree that keeps its balance across corners and hold repaired one
   corner a session.
-* ``third-full-pass.rst``: the gate-level failures traced to assertions that
+* "Third full pass and RTL freeze": the gate-level failures traced to assertions that
   judged registers before any reset, the RTL freeze, the partition's supply
   pins in pieces for the top's drop analysis, straps over the memories and
   a second top ECO round (top-route-3, top-route-4).
 * A rehearsal of ``.ci/run`` on a fresh clone with an empty HOME passed in
   21 min 20 s at the last commit of this pass that changed code.
+* "Fourth pass: clean-checkout run, partition views and the top's last
+  repairs": the first ``make signoff`` from a clean checkout and where it
+  stopped, the partition's SS model written without its parasitics, the top
+  laid out again on corrected views with a load and slew repair that can
+  buffer (top-route-5, top-route-6), and make rules that follow the content of
+  their sources. A rehearsal of ``.ci/run`` passed in 23 min 17 s beside two
+  other runs.
 
-* ``first-synthesis-and-placement.rst``: size, the choice of ``NUM_EVU`` and the
+* "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.
 * port-synth-2 and port-place-3 are the RTL after the fixes of
-  ``function-checks.rst``, run by ``make check-port early``: constraint checks
+  "What the first function runs found", run by ``make check-port early``: constraint checks
   clean in all three SDCs, floorplan check clean (49.92% placed, 55.86% with
   the growth still reserved), early sign-off of the placed partition and of the
   top's netlist passes. The worst setup path is still the
@@ -222,5 +256,5 @@ Records:
 * A rehearsal of ``.ci/run`` on a fresh clone with an empty HOME passed in
   22 min 42 s, of which the mutant draw took 19 min 14 s and ran beside the
   partition's synthesis and placement.
-* ``function-checks.rst``: what the first runs of the bench, the latency bench
+* "What the first function runs found": what the first runs of the bench, the latency bench
   and the formal check of the input FIFO found in the RTL.

@@ -88,4 +88,4 @@ input delay had been set against the registers' mean arrival (1,064 ps), which
 an asynchronous input has no reason to carry. The resets' input delays now
 count from the clock edge at the pin, at both levels.
 
-Results are in ``runs.rst``.
+Results are in "Runs".

@@ -15,30 +15,31 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` (run top-route-4) and `fec_port` (run port-eco-2) after detailed
+`fec_top` (run top-route-6) and `fec_port` (run port-eco-2) after detailed
 routing and fill: the eight partitions in one row along the south edge, the
 elastic store macros and the top's logic on the north strip; in the partition
 the FIFO macros in the south corners and the codeword buffer macros on the west
 and east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
 **Status: not signed off.** Both levels are routed, streamed to GDS and run
-through the sign-off command in both modes (run record "Third full pass and
-RTL freeze"). The RTL is frozen. The partition's verdict is OPEN, with the
-drop on VSS and the RTL comparison open. At the top, timing is met at every
-corner in both modes, the gate-level runs pass and flat timing meets every
-register path; the drop at the elastic store memories (2.0% on VDD and 2.2%
-on VSS against 1.8%) and one port buffer's load (0.3 fF over) are open. The
-top's recorded verdict is FAIL, on that load and on a pending row that the
-run no longer needed; its `electrical` check, run again with the rows of
-this pass, is OPEN. Every miss
-is listed in `signoff/pending` and under "What is open".
+through the sign-off command in both modes (run records "Third full pass and
+RTL freeze" and "Fourth pass"). The RTL is frozen. The partition's verdict is
+OPEN, with the drop on VSS and the RTL comparison open. The top was laid out
+again on a partition timing model that now carries the partition's wires (run
+top-route-6). Its timing is met at every corner in both modes, every pin is
+within its slew and load limits, the gate-level runs pass and its verdict is
+OPEN, with the drop at the elastic store memories (2.0% on VDD and 2.2% on VSS
+against 1.8%) open. `make signoff` from a clean checkout stopped in the
+partition's first ECO round on a router error, which is fixed; the run was
+carried on in the same build folder and had not finished when this was
+written. Every miss is listed in `signoff/pending` and under "What is open".
 
 ## Targets and results
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
 estimates. Sign-off figures are those of the recorded runs of port-eco-2 and
-top-route-4 on the frozen RTL.
+top-route-6 on the frozen RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,22 +52,22 @@ top-route-4 on the frozen RTL.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (top's draw); 27 of 30, 17 of 20 (partition's) | sign-off `mutants` |
 | Partition setup at SS, both modes | met | +9.7 ps | port-eco-2 sign-off |
 | Partition hold at SS and FF, both modes | met | +5.3 ps at FF | port-eco-2 sign-off |
-| Top setup at SS, both modes | met | +91.4 ps | top-route-4 sign-off |
-| Top hold at SS and FF, both modes | met | +7.6 ps at SS, +0.5 ps at FF | top-route-4 sign-off |
-| Gate-level simulation of the top | passes | 18 of 18 runs pass, from three random starts and from all ones | top-route-4 sign-off |
-| Flat timing over the hierarchy | met | every register path met in both modes; the misses are on ports, whose budgets the flat session counts differently (up to -58.4 ps) | `make check-flat`, top-route-4 |
+| Top setup at SS, both modes | met | +67.1 ps | top-route-6 sign-off |
+| Top hold at SS and FF, both modes | met | +12.1 ps at SS, +2.6 ps at FF | top-route-6 sign-off |
+| Gate-level simulation of the top | passes | 18 of 18 runs pass, from three random starts and from all ones | top-route-6 sign-off |
+| Flat timing over the hierarchy | met | setup met in both modes (+9.7 ps); hold missed by 2.1 ps on three paths out of one partition at SS, and by up to 7.8 ps on output ports in shift at FF | `make check-flat`, top-route-6 |
 | Partition utilization (cells and taps over the core less macros) | 56% within one point | 56.08% | `make check-utilization` |
 | Partition size | about 26,000 cells | 61,654 placed cells (59,926 at synthesis) | port-eco-2 |
-| Top's own size | about 12,000 cells | 27,665 placed cells after routing (18,305 at synthesis) | top-route-4 |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 829 to 889 ps | `make check-clocks-flat`, top-route-4 |
-| rx_clk insertion | at most 350 ps | 168.5 ps | `make check-clocks-flat`, top-route-4 |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 137.6 ps | `make check-clocks-flat`, top-route-4 |
-| Skew per domain | 80 ps | core_clk 47.0 ps in each partition, rx_clk 27.4 ps, cfg_clk 49.3 ps | `make check-clocks-flat`, top-route-4 |
-| core_clk skew over the hierarchy | 100 ps | 430 ps (top registers 487 to 802 ps, partition flops 809 to 916 ps) | `make check-clocks-flat`, top-route-4 |
-| Hold-buffer area | at most 8% per level | 2.64% partition, 16.79% top | `make check-hold` |
-| SLVT share | at most 32% per level | 7.23% partition, 5.91% top | `make check-slvt` |
+| Top's own size | about 12,000 cells | 28,352 placed cells after routing (18,305 at synthesis) | top-route-6 |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 827.5 to 868.9 ps | `make check-clocks-flat`, top-route-6 |
+| rx_clk insertion | at most 350 ps | 168.2 ps | `make check-clocks-flat`, top-route-6 |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 119.4 ps | `make check-clocks-flat`, top-route-6 |
+| Skew per domain | 80 ps | core_clk 47.0 ps in each partition, rx_clk 27.4 ps, cfg_clk 76.9 ps | `make check-clocks-flat`, top-route-6 |
+| core_clk skew over the hierarchy | 100 ps | 354.7 ps (top registers 598.2 to 952.9 ps, partition flops 807.7 to 896.1 ps) | `make check-clocks-flat`, top-route-6 |
+| Hold-buffer area | at most 8% per level | 2.64% partition (port-eco-2), 17.98% top (top-route-6) | `make check-hold` |
+| SLVT share | at most 32% per level | 7.23% partition (port-eco-2), 5.86% top (top-route-6) | `make check-slvt` |
 | Static IR drop | 1.2% partition, 1.8% top | 1.75% partition (VSS); top 2.00% VDD and 2.21% VSS at the elastic store memories | sign-off `ir` |
-| DRC and LVS | clean | partition clean; top: router clean, deck clean on 387 of its 1,932 windows, LVS passes | sign-off `drc`, `lvs`, top-route-4 |
+| DRC and LVS | clean | partition clean; top: router clean, deck clean on 387 of its 1,932 windows, LVS passes | sign-off `drc`, `lvs`, top-route-6 |
 | Scan shift through every chain | passes | partition: 4 chains pass; top: 16 chains pass on the final netlist of top-route-4 | `make -C tests/scan` |
 
 The hold-buffer table by cause for each level is written by `make check-hold`
@@ -106,14 +107,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   0.6 mW for a 32x46 memory, while the locked limits add those figures to
   the Liberty's internal power, so the analysis gives the memories 7.4 mW
   and 5.4 mW. The items are listed as open for that reason too.
-- One port buffer at the top drives 0.3 fF over its load limit at TT and FF
-  (scan_in[13], 184.6 fF against 184.3 fF); the last ECO round's route from
-  the guides lengthened its net after the load repair.
-- core_clk insertion (829 to 889 ps against 545 to 595 ps) and skew over the
-  hierarchy (430 ps): the window was set for a 664 um die and a core_clk pin
+- core_clk insertion (827.5 to 868.9 ps against 545 to 595 ps) and skew over
+  the hierarchy (354.7 ps): the window was set for a 664 um die and a core_clk pin
   in the middle of it; with the pin at the west end of an 840 um die the
   partition branch alone reaches the pins at about 600 ps.
-- Hold buffers at the top are 16.79% of its cell area, 13.5 points of them
+- Hold buffers at the top are 17.98% of its cell area, 11.6 points of them
   on the partitions' pins. Each partition's rx inputs need about 50 ps at FF,
   because the partition's rx flops see rx_clk some 90 ps after its pin; the
   partition's own port budgets count from its tree and hide this.
@@ -123,16 +121,28 @@ Each miss stands in `signoff/pending` with its figure. In short:
   period.
 - The partition's `rtl` check cannot match 81 registers that synthesis
   merged, and leaves their cones unproved.
+- Flat timing finds three paths from u_port5's packer to column 5's elastic
+  store 2.1 ps short of hold at SS, which sign-off on the partitions' timing
+  models passes with 12.1 ps, because the models carry no derate on the
+  partition's own clock tree. The top's hold repair gives extra uncertainty
+  to the partitions' clock pins for paths into them, and not yet to the
+  registers that capture from them.
 - Flat timing judges the top's port budgets against the mean arrival over
-  all flops, partitions included, which lies about 100 ps later than the
-  top's registers alone, so its port figures differ from sign-off's.
+  all flops, partitions included, which lies later than the top's registers
+  alone, so its port figures differ from sign-off's (up to 7.8 ps of hold on
+  output ports in shift at FF).
 - The formal property on the input FIFO is undecided (abc pdr, 40 minutes).
 - Capture-mode timing and per-domain capture clocks (Design review, case S2).
 - The partition is 2.3 times the planned cell count and the die 3.7:1 instead
   of 3:1; that change has not had an independent design review.
-- `make signoff` has not been run from a clean checkout in one go; the stages
-  of this pass ran one by one. CI takes 21 to 25 minutes against its
-  20-minute aim, 20 of them in the mutant runs.
+- `make signoff` has not completed from a clean checkout in one go. The run
+  of this pass stopped in the partition's first ECO round (DRT-1231), which
+  the flow now avoids by routing every net again; the run carried on in the
+  same build folder is not a clean run (run record "Fourth pass").
+- The top's port register clock spread is 45.6 ps against 47.1 ps, and the
+  top's shift-mode output hold 2.6 ps, both with little to spare.
+- CI takes 21 to 25 minutes against its 20-minute aim, 20 of them in the
+  mutant runs.
 
 ## Layout of the repository
 
