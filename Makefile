@@ -67,7 +67,9 @@ ci-layout:
 # built on its views (six jobs beside the router's eight threads). A failed
 # verdict or check does not stop the run, so that every miss is reported,
 # and the run fails at the end. The top is judged only once it has a GDS,
-# so that a failed stage is not run twice.
+# so that a failed stage is not run twice. The run needs the machine to
+# itself: the partition's ECO rounds peak at 24 GB, and one was killed for
+# memory beside other runs.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-port signoff-top signoff-checks handoff
 signoff:

@@ -164,7 +164,9 @@ $(TOP_DIR)/results/1_2_yosys.v: $(call top_stamps,$(TOP_VERILOG) $(FLOW_ROOT)/fl
 	mkdir -p $(TOP_DIR)/logs
 	( time $(TOP_ORFS) $(TOP_DIR)/results/1_2_yosys.v ) > $(TOP_DIR)/logs/1_2_yosys.log 2>&1
 
-$(TOP_DIR)/results/1_synth.odb: $(call top_stamps,$(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk) $(PORT_DIR)/fec_port_slow.lib
+# The top's stages read the partition's model of every corner
+$(TOP_DIR)/results/1_synth.odb: $(call top_stamps,$(TOP_VERILOG) $(FLOW_ROOT)/flow/fec_top/config.mk) \
+  $(PORT_DIR)/fec_port_slow.lib $(PORT_DIR)/fec_port_typical.lib $(PORT_DIR)/fec_port_fast.lib
 	mkdir -p $(TOP_DIR)/logs
 	( time $(TOP_ORFS) synth ) > $(TOP_DIR)/logs/1_synth.log 2>&1
 

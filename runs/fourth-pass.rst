@@ -189,6 +189,9 @@ Own checks on top-route-6
    * - cfg_clk insertion and skew
      - 119.4 ps, 76.9 ps
      - pass
+   * - Scan shift simulation, final netlist
+     - 16 chains, 3,281 shift cycles, no mismatch
+     - pass
    * - Flat timing, setup (func SS, shift SS)
      - +9.7 ps, +3,232.8 ps
      - pass

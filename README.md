@@ -68,7 +68,7 @@ top-route-6 on the frozen RTL.
 | SLVT share | at most 32% per level | 7.23% partition (port-eco-2), 5.86% top (top-route-6) | `make check-slvt` |
 | Static IR drop | 1.2% partition, 1.8% top | 1.75% partition (VSS); top 2.00% VDD and 2.21% VSS at the elastic store memories | sign-off `ir` |
 | DRC and LVS | clean | partition clean; top: router clean, deck clean on 387 of its 1,932 windows, LVS passes | sign-off `drc`, `lvs`, top-route-6 |
-| Scan shift through every chain | passes | partition: 4 chains pass; top: 16 chains pass on the final netlist of top-route-4 | `make -C tests/scan` |
+| Scan shift through every chain | passes | partition: 4 chains pass; top: 16 chains pass on the final netlist of top-route-6 | `make -C tests/scan` |
 
 The hold-buffer table by cause for each level is written by `make check-hold`
 to `build/checks/<level>/hold_buffers.md` and quoted in the run record
