@@ -143,11 +143,23 @@ with exit 1. The top had met this error before and routes every net again
 from the guides in its last round; both partition rounds now do the same.
 ``make signoff`` also judges the top only once it has a GDS.
 
-The same build folder was then carried on with ``make signoff`` at commit
-09f6bbc, which reran the partition from its first ECO round, since only the
-ECO script's content had changed among the stages' sources. This second run
-is not a run from a clean checkout in one go, and its results are given in
-the next section as far as it got before this record was written.
+The same build folder was then carried on twice. Neither run is a run from
+a clean checkout in one go.
+
+* At commit 09f6bbc ``make signoff`` reran the partition from its first ECO
+  round, since among the stages' sources only the ECO script had changed.
+  Both rounds routed every net again with no violation left. The second
+  round's first attempt was killed by the kernel for memory at a 24 GB peak,
+  while the top-route-6 sign-off and the top's scan simulation ran beside it.
+  The top's step ran the round again to its end and wrote the partition's
+  layout and SS model, then built the top as far as its clock tree stage,
+  which stopped because the top's rules waited for the SS model only. The
+  top's synthesis now waits for all three models.
+* At commit b1361c4 ``make signoff-port`` streamed the GDS, wrote the TT and
+  FF models and ran the partition's sign-off.
+
+The partition of these runs is the synthesis of the frozen RTL. Its ECO
+sessions ended at +18.2 ps of setup and +5.2 ps of hold (SS and FF).
 
 Make stamps
 -----------

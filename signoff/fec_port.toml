@@ -86,8 +86,8 @@ reason = "in scan mode the tester drives the resets straight past the synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*", "u_rx_fifo.write_binary[5]", "u_rx_fifo.read_binary[5]"]
-reason = "Gray-coded FIFO pointers, one bit changes for each write or read; synthesis merges the Gray MSB with the equal binary MSB"
+from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes for each write or read"
 
 [[crossing]]
 scheme = "synchroniser"
