@@ -158,8 +158,56 @@ a clean checkout in one go.
 * At commit b1361c4 ``make signoff-port`` streamed the GDS, wrote the TT and
   FF models and ran the partition's sign-off.
 
-The partition of these runs is the synthesis of the frozen RTL. Its ECO
-sessions ended at +18.2 ps of setup and +5.2 ps of hold (SS and FF).
+The partition of these runs is the synthesis of the frozen RTL, which the
+port-eco-2 layout is not. Its sign-off:
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed
+           fail synchroniser/u_rx_fifo.write_gray*: u_rx_fifo.write_binary[5], u_rx_fifo.read_binary[5]: matches no crossing ...
+   OPEN  rtl          4 of 6 items passed
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 1.7459 % (at most 1.2), 12.2 mV at u_rx_fifo.u_fifo_ram.u_macro_low (91.978, 9.936)
+   SIGNOFF FAIL fec_port (not signed off): 23 passed; failed: crossings; open: rtl, ir
+
+The crossing entry named the binary pointers' top bits, which the synthesis
+before the assertion guard had merged with the Gray pointers' top bits. The
+frozen RTL's synthesis keeps them apart, so the names matched nothing. With
+the entry following this netlist, ``--only crossings`` passes (6 of 6 items);
+the full sign-off was not run again. The same entry no longer fits the
+port-eco-2 netlist, whose recorded sign-off stands as it was run.
+
+.. list-table:: Partition from the frozen RTL against port-eco-2
+   :header-rows: 1
+
+   * - Figure
+     - port-eco-2
+     - clean-3
+   * - Synthesized cells
+     - 59,926
+     - 60,779
+   * - Placed cells
+     - 61,654
+     - 62,749
+   * - Core outline
+     - 92.88 x 177.12 um
+     - 92.88 x 178.20 um
+   * - Setup slack, SS
+     - +9.7 ps
+     - +24.1 ps
+   * - Hold slack
+     - +5.3 ps
+     - +4.1 ps
+   * - Drop on VSS
+     - 1.75%
+     - 1.75%
+   * - Router and deck violations
+     - 0, 0
+     - 0, 0
+
+The partition's outline is one row taller, so the top must be floorplanned
+again on it; that and the rest of ``make signoff`` (the top, its sign-off and
+the own checks on both layouts) were not run from this build folder.
 
 Make stamps
 -----------

@@ -208,6 +208,15 @@ run on that layout.
      - 0 (partition)
      - 0 (partition's first route)
      - 
+   * - clean-2 and clean-3 (the same build folder carried on)
+     - fec_port
+     - sign-off (FAIL: one crossing entry named merged registers; OPEN items rtl and ir)
+     - +24.1
+     - 0
+     - +4.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,792 standard cells (62,749 cells)
 
 Records:
 

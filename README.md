@@ -29,10 +29,12 @@ again on a partition timing model that now carries the partition's wires (run
 top-route-6). Its timing is met at every corner in both modes, every pin is
 within its slew and load limits, the gate-level runs pass and its verdict is
 OPEN, with the drop at the elastic store memories (2.0% on VDD and 2.2% on VSS
-against 1.8%) open. `make signoff` from a clean checkout stopped in the
-partition's first ECO round on a router error, which is fixed; the run was
-carried on in the same build folder and had not finished when this was
-written. Every miss is listed in `signoff/pending` and under "What is open".
+against 1.8%) open. `make signoff` has not completed from a clean checkout.
+Its first run stopped in the partition's first ECO round on a router error,
+which is fixed. Carried on in the same build folder, it took the frozen RTL's
+partition through sign-off (setup +24.1 ps, hold +4.1 ps, FAIL on a crossing
+entry that has since been corrected), but not the top. Every miss is listed
+in `signoff/pending` and under "What is open".
 
 ## Targets and results
 
@@ -137,8 +139,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   of 3:1; that change has not had an independent design review.
 - `make signoff` has not completed from a clean checkout in one go. The run
   of this pass stopped in the partition's first ECO round (DRT-1231), which
-  the flow now avoids by routing every net again; the run carried on in the
-  same build folder is not a clean run (run record "Fourth pass").
+  the flow now avoids by routing every net again. The runs carried on in the
+  same build folder are not clean runs, and they did not reach the top (run
+  record "Fourth pass"). The partition that the frozen RTL gives is one row
+  taller than port-eco-2, so the top has yet to be laid out on it; the top's
+  figures above are on port-eco-2.
 - The top's port register clock spread is 45.6 ps against 47.1 ps, and the
   top's shift-mode output hold 2.6 ps, both with little to spare.
 - CI takes 21 to 25 minutes against its 20-minute aim, 20 of them in the
