@@ -126,7 +126,7 @@ Clean-checkout run
 views, and goes on past a failed level so that every miss is reported. It
 was started on a fresh clone with an empty HOME at commit 9c3b0b6.
 
-The partition was synthesized from the frozen RTL (60,783 cells), placed
+The partition was synthesized from the frozen RTL (60,779 cells), placed
 and routed with no global route overflow and no router violation (41 min at
 8 threads). Its first ECO round inserted 312 hold buffers and 6 port
 buffers, and detailed routing then stopped:
