@@ -220,7 +220,8 @@ stamp lines; that was compared with ``make -n`` for the partition's GDS and
 views, the top's GDS, ``check-port``, ``early``, ``signoff-checks`` and
 ``handoff``. A rehearsal of ``.ci/run`` on a fresh clone with an empty HOME
 passed in 23 min 17 s at commit e21a827, beside a sign-off run and the
-partition's detailed routing.
+partition's detailed routing, and in 19 min 8 s at commit b53b60d on an
+otherwise idle machine.
 
 Own checks on top-route-6
 -------------------------

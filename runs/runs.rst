@@ -243,8 +243,8 @@ Records:
   stopped, the partition's SS model written without its parasitics, the top
   laid out again on corrected views with a load and slew repair that can
   buffer (top-route-5, top-route-6), and make rules that follow the content of
-  their sources. A rehearsal of ``.ci/run`` passed in 23 min 17 s beside two
-  other runs.
+  their sources. Rehearsals of ``.ci/run`` passed in 23 min 17 s beside two
+  other runs and in 19 min 8 s on an idle machine.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.

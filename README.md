@@ -146,7 +146,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   figures above are on port-eco-2.
 - The top's port register clock spread is 45.6 ps against 47.1 ps, and the
   top's shift-mode output hold 2.6 ps, both with little to spare.
-- CI takes 21 to 25 minutes against its 20-minute aim, 20 of them in the
+- CI took 19 min 8 s in this pass's rehearsal on an idle machine and 21 to
+  25 minutes in earlier ones, against its 20-minute aim; most of it is the
   mutant runs.
 
 ## Layout of the repository
