@@ -206,6 +206,75 @@ if {$design eq "fec_top"} {
   }
   puts "cts: $moved top core_clk sinks on [llength $column_nets] column taps"
 
+  # scan_clk to the partitions
+  # The eight partitions' scan_clk pins hung on one net from the west, whose
+  # far pins saw 1,125 ps of slew at SS in run top-n2 (1,771 ps in clean-4),
+  # arriving 114 to 446 ps after the port. Neither the partitions' models,
+  # which give those pins no limit, nor the flow's repair saw it. They get
+  # a row tree built as the core_clk trunk is: BUFx16f at the midpoints of
+  # pairs, quads and the row, repeaters every 200 um, and the trunk's wire
+  # spacing. The pins then see the same levels and wires as their core_clk
+  # pins do, which in scan mode carry scan_clk too.
+  set scan_pins {}
+  set scan_net ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fec_port"} continue
+    set iterm [$inst findITerm scan_clk]
+    if {$scan_net eq ""} { set scan_net [$iterm getNet] }
+    if {[$iterm getNet] ne $scan_net} { error "the partitions' scan_clk pins are on different nets" }
+    set box [$iterm getBBox]
+    lappend scan_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 3 * $dbu}] $iterm]
+  }
+  set scan_root_place ""
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set scan_root_place [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {$scan_root_place eq ""} {
+    foreach bterm [$scan_net getBTerms] {
+      set box [$bterm getBBox]
+      set scan_root_place [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {$scan_root_place eq ""} { error "the partitions' scan_clk net [$scan_net getName] has no driver" }
+  foreach entry $scan_pins { [lindex $entry 2] disconnect }
+  set scan_pins [lsort -integer -index 0 $scan_pins]
+  set level [lmap entry $scan_pins {lrange $entry 0 1}]
+  set loads [lmap entry $scan_pins {list [lindex $entry 2]}]
+  while {[llength $level] > 1} {
+    set next_level {}
+    set next_loads {}
+    for {set i 0} {$i < [llength $level]} {incr i 2} {
+      set place [midpoint [lindex $level $i] [lindex $level [expr {$i + 1}]]]
+      lappend next_level $place
+      lappend next_loads [list [lindex $loads $i] [lindex $loads [expr {$i + 1}]] $place]
+    }
+    set level $next_level
+    set loads $next_loads
+  }
+  proc scan_branch {node input_net from name} {
+    if {[llength $node] == 1} {
+      [lindex $node 0] connect $input_net
+      return
+    }
+    lassign $node left right place
+    set wire [trunk_wire $name $from $place $input_net]
+    set net [clock_driver $name {*}$place $wire]
+    scan_branch $left $net $place ${name}_0
+    scan_branch $right $net $place ${name}_1
+  }
+  set scan_root_net [clock_driver scan_partition_root {*}$scan_root_place $scan_net]
+  scan_branch [lindex $loads 0] $scan_root_net $scan_root_place scan_partition_tree
+  set scan_tree_nets 0
+  foreach net [$block getNets] {
+    if {![regexp {^scan_partition_(root|tree)} [$net getName]]} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr scan_tree_nets
+  }
+  puts "cts: scan_clk to [llength $scan_pins] partition pins on a row tree of $scan_tree_nets nets from [$scan_net getName]"
+
   # The tree builder makes the trees below every net that drives a sink's
   # clock pin directly, gated and cfg nets included, and leaves the trunk
   set tree_nets {}
@@ -508,13 +577,28 @@ foreach entry $sram_clock_pins {
   }
   set feed [expr {$best eq "" ? $net : [[$best findITerm A] getNet]}]
   # At the top, the nearest leaf's input came 100 ps after the flops that
-  # drive the elastic store at FF. There the SRAM is fed from the register
-  # tree at 30 to 60 ps before the target where such a net lies near, which
-  # leaves it a little early once its own buffer is counted. An SRAM clock
-  # much earlier than that fails hold at the registers its outputs reach.
+  # drive the elastic store at FF. A tap 30 to 60 ps ahead of the target
+  # still left the memory's clock pins with the registers that write them
+  # once the BUFx4 and the pin's wire were counted (run top-n2: 701 against
+  # 679 ps at SS, flat), and the address and data pins then took 8 points
+  # of the top's area in hold buffers for the memory's 50 ps hold time. The
+  # tap is therefore taken 110 to 150 ps ahead of the target, which puts
+  # the clock pins about 50 ps ahead of those registers. Setup into the
+  # memory had over 400 ps to spare in that run, and the read paths gain;
+  # the outputs reach registers only after the memory's 240 ps clock to
+  # output, so their hold is not at risk. Without such a tap within 60 um,
+  # one within 120 um serves.
   if {$design eq "fec_top"} {
-    lassign [register_tap $x $y 60 [expr {$target - 60.0}] 30.0] tap tap_arrival
-    if {$tap ne ""} { set feed $tap }
+    set tap ""
+    foreach radius {60 120} {
+      lassign [register_tap $x $y $radius [expr {$target - 110.0}] 40.0] tap tap_arrival
+      if {$tap ne ""} break
+    }
+    if {$tap ne ""} {
+      set feed $tap
+    } else {
+      puts "cts: no register tap 110 to 150 ps ahead of the target near [[$iterm getInst] getName]"
+    }
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_$sram_index]
   set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
