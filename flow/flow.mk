@@ -263,8 +263,15 @@ $(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.spef $(call top_stamps,$(FLOW_SCRIPTS)/e
 	  ECO_REROUTE_ALL=1 $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_init -log $(TOP_DIR)/logs/7_eco2.log \
 	  $(FLOW_SCRIPTS)/eco.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_eco2.odb $(call top_stamps,$(FLOW_SCRIPTS)/final.tcl)
-	$(TOP_STAGE) FINAL_FROM=7_eco2 $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
+# Metal ECO on the markers of a sign-off run's routing check (committed, and
+# empty until a run finds one)
+TOP_DRC_MARKERS = $(FLOW_ROOT)/flow/fec_top/drc_markers.txt
+$(TOP_DIR)/7_drc.odb: $(TOP_DIR)/7_eco2.odb $(call top_stamps,$(FLOW_SCRIPTS)/drc_eco.tcl $(TOP_DRC_MARKERS))
+	$(TOP_STAGE) ECO_FROM=7_eco2 ECO_TO=7_drc ECO_MARKERS=$(TOP_DRC_MARKERS) $(OPENROAD) -threads $(ROUTE_THREADS) \
+	  -exit -no_init -log $(TOP_DIR)/logs/7_drc.log $(FLOW_SCRIPTS)/drc_eco.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_drc.odb $(call top_stamps,$(FLOW_SCRIPTS)/final.tcl)
+	$(TOP_STAGE) FINAL_FROM=7_drc $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/8_final.log $(FLOW_SCRIPTS)/final.tcl
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(call top_stamps,$(FLOW_SCRIPTS)/stream_gds.py)
 	$(STREAM_GDS) --def $(TOP_DIR)/final.def --top fec_top --lef $(KIT_LEFS) $(PORT_DIR)/fec_port.lef \
