@@ -631,10 +631,28 @@ shared trunk removes that difference. The cfg divider is clocked from the top's
 trees itself, at the buffer near the divider whose SS arrival lies closest below the target
 less the cfg tree's own delay, counted from the divider's clock pin with its
 clock-to-output delay and output cell, and a few BUFx4 make up the rest. Each elastic
-store's SRAM takes its clock from a register-tree net 30 to 60 ps before the
-target where one lies within 60 um, else from the net ahead of the nearest
-leaf. Taps are only taken where buffers alone lie between them and the root,
-never behind a clock gate.
+store's SRAM takes its clock from a register-tree net 110 to 150 ps before the
+target where one lies within 60 um (else within 120 um), else from the net
+ahead of the nearest leaf. Taps are only taken where buffers alone lie between
+them and the root, never behind a clock gate. With its BUFx4 and pin wire the
+memory is then clocked about 50 ps ahead of the registers that write it, so
+that its 50 ps hold time at the address and data pins is met without hold
+buffers. Writes into the memory had over 400 ps of setup slack at SS and the
+read paths gain the same time. The memory's outputs reach registers only
+after its 240 ps clock-to-output delay, which leaves their hold safe. A tap
+30 to 60 ps before the target, as first built, still put the memories 22 ps
+after those registers in the flat layout (run top-n2), and their pins then
+held 8 points of the top's area in hold buffers.
+
+The eight partitions' ``scan_clk`` pins share one port, and on a single net from
+the west end the far pins saw over a nanosecond of slew at SS, which neither
+the partitions' models (no limit on those pins) nor the flow's repair could
+see. They are fed by a row tree built as the core_clk trunk is, with BUFx16f at
+the midpoints of pairs, quads and the row, repeaters every 200 um and the
+trunk's wire spacing. Every pin then sees the same levels and wires, with
+about 40 ps of slew, and in scan mode the partitions' scan_clk pins arrive
+within some 75 ps of their core_clk pins, which carry scan_clk through the
+trunk.
 
 In scan mode the cfg clock mux passes scan_clk, and from its pin it reached
 the cfg flops 530 ps before the core flops, which scan_clk reaches through the
@@ -1043,6 +1061,13 @@ crossed each 8.36 um memory only once or twice a net, and M7 straps of their
 own at the same pitch, joined to M6 and M8, because the current otherwise
 reached each memory sideways through the M6 straps from M7 straps 10.8 um
 apart.
+
+The router's last pass can report no violation where the sign-off run's
+routing check still finds one (an M3 corner spacing on run top-n2). Such a
+marker is fixed by a metal ECO after the top's last ECO round: the sign-off
+run's marker list is committed with the flow, the nets it names lose their
+wires and are routed again, and the router checks a 10 um window round each
+marker before fill.
 
 The flow uses LVT first and SLVT on critical paths, with SLVT at most 32% of the
 cells at each level. Hold buffers take at most 8% of the standard-cell area at
