@@ -35,12 +35,32 @@ pending_RTL := syndrome
 pending_FAULT := syndrome_early_start_fault
 pending_KEEP_NAME := yes
 
+# The same invariant split into five proofs at the unit boundaries. Each part
+# asserts its own terms of pending_split_ledger.sv and assumes only terms that
+# an earlier part asserts, in this order.
+PENDING_SPLIT := pending_split_fifo pending_split_release pending_split_results pending_split_buffer pending_split_solver
+pending_split_fifo_RTL := rx_fifo
+pending_split_fifo_FAULT := rx_fifo_read_enable_fault
+pending_split_release_RTL := chien_forney
+pending_split_release_FAULT := chien_pass_request_fault
+pending_split_results_RTL := solver
+pending_split_results_FAULT := solver_pending_kept_fault
+pending_split_buffer_RTL := row_ctrl
+pending_split_buffer_FAULT := row_ctrl_late_stop_fault
+pending_split_solver_RTL := solver
+pending_split_solver_FAULT := solver_start_pending_fault
+$(foreach proof,$(PENDING_SPLIT),$(eval $(proof)_KEEP_NAME := yes))
+PROOFS += $(PENDING_SPLIT)
+
 # Lemmas of the proof of partition draw mutant 101
 LEMMAS := chien_observes row_ctrl_observes
 chien_observes_FILES := gf_pkg.sv ../unit/top/asap7_cells.sv clock_gate.sv gf_mul.sv error_value_unit.sv chien_forney.sv
 row_ctrl_observes_FILES := row_ctrl.sv
 
-.PHONY: all expect-fail
+.PHONY: all expect-fail pending-split pending-split-fault
+
+# The split sby files find their faulty copies through this variable
+export MUTANT_BUILD := $(BUILD)
 
 all: $(PROOFS:%=$(BUILD)/%/prove.log) $(LEMMAS:%=$(BUILD)/lemmas/%/masked.log)
 	@status=0; \
@@ -65,6 +85,23 @@ expect-fail: $(PROOFS:%=$(BUILD)/%/fault.log) $(LEMMAS:%=$(BUILD)/lemmas/%/fault
 	  grep -q 'DONE (FAIL' $(BUILD)/$$proof/fault.log || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "MUTANT PROOFS EXPECT-FAIL SEEN"; else echo "MUTANT PROOFS EXPECT-FAIL MISSED"; exit 1; fi
+
+# The split proof of the pending flag alone, and its faults
+pending-split: $(PENDING_SPLIT:%=$(BUILD)/%/prove.log)
+	@status=0; \
+	for proof in $(PENDING_SPLIT); do \
+	  grep -E 'summary: (engine|  failed)|DONE' $(BUILD)/$$proof/prove.log | sed 's/^SBY *[0-9:]* \[[^]]*\] /'"$$proof: /"; \
+	  grep -q 'DONE (PASS' $(BUILD)/$$proof/prove.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PENDING SPLIT PASS"; else echo "PENDING SPLIT FAIL"; exit 1; fi
+
+pending-split-fault: $(PENDING_SPLIT:%=$(BUILD)/%/fault.log)
+	@status=0; \
+	for proof in $(PENDING_SPLIT); do \
+	  grep -E 'summary:   failed|DONE' $(BUILD)/$$proof/fault.log | sed 's/^SBY *[0-9:]* \[[^]]*\] /'"$$proof: /"; \
+	  grep -q 'DONE (FAIL' $(BUILD)/$$proof/fault.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PENDING SPLIT EXPECT-FAIL SEEN"; else echo "PENDING SPLIT EXPECT-FAIL MISSED"; exit 1; fi
 
 # Patched copies, renamed so that they sit beside the original
 define patched_copy
@@ -95,6 +132,8 @@ $(BUILD)/%/fault.log: $(BUILD)/%/faulty/copy %.sby $$(wildcard $$*_miter.sv $$*_
 	@echo "running $* on its fault"
 	@timeout $(TIME_LIMIT) sby -f -d $(BUILD)/$*/fault $*.sby fault > $@ 2>&1; \
 	[ $$? -eq 124 ] && echo "DONE (ERROR, no result within $(TIME_LIMIT) s)" >> $@; true
+
+$(PENDING_SPLIT:%=$(BUILD)/%/prove.log) $(PENDING_SPLIT:%=$(BUILD)/%/fault.log): pending_split_ledger.sv
 
 # Lemmas
 define lemma
