@@ -13,38 +13,34 @@ fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
 The block is not signed off. Each figure below names the run that made it.
-Most come from run clean-4, the last ``make signoff`` from a clean checkout.
-A new layout of both levels is in progress. Where a figure depends on the
-layout we give the value of clean-4, or the target of the plan where the plan
-gives one, and the release run will give the final values.
+Most come from run clean-5, the release 1.0 run, which is one ``make signoff``
+from a clean checkout, and from our own checks on its layouts. The partition
+reads OPEN in sign-off, because its power and IR drop checks stop on the
+locked SRAM power offsets. Our own drop analysis stands in for them. The top
+was recorded FAIL on one clock item, the spread of its port registers at SS.
+With that item listed as pending, the top reads OPEN on it, on the same two
+tool rows and on the verdict of the partition. Routing, DRC, LVS and the
+macro views pass at both levels. The open items are listed at the end.
 
 Placement and pins
 ==================
 
 The block is placed with its south edge towards the PCS, its north edge
 towards the mapper and its west edge towards the control fabric and the clock
-source. The pins keep these sides in the new layout, but their coordinates
-move with the outline.
+source. The pin coordinates are those of the abstract of clean-5.
 
-.. list-table:: Outline
+.. list-table:: Outline of clean-5
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 60
 
    * - Item
-     - clean-4
-     - New layout, being laid out
+     - Size
    * - Partition core
-     - 92.88 x 178.20 um
      - 82.08 x 204.12 um
    * - Partition die
-     - 97.20 x 182.52 um
      - 86.40 x 208.44 um
    * - Block die
-     - 839.81 x 229.50 um (3.66:1)
-     - about 753.4 x 255.4 um (2.95:1)
-
-The new outline is that of the floorplan, and the final figures will come
-from the release run.
+     - 753.41 x 255.42 um (2.95:1), 192,435 um2
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -53,7 +49,7 @@ from the release run.
    * - Edge
      - Ports
      - Order
-     - Layer in clean-4
+     - Layer in clean-5
    * - South
      - ``rx_clk[i]``, ``rx_rst_n[i]``, ``rx_valid[i]``, ``rx_cw_start[i]``,
        ``rx_data[80i+79:80i]``
@@ -66,8 +62,8 @@ from the release run.
    * - West
      - ``core_clk``, ``rst_n``, ``cfg_clk_out``, ``s_axi_*``, ``scan_clk``,
        ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - On the top strip, clear of partition 0 (y = 190.1 to 226.2 um in
-       clean-4)
+     - On the top strip, clear of partition 0 (y = 216.1 to 252.2 um in
+       clean-5)
      - M4
    * - Supply
      - ``VDD``, ``VSS``
@@ -91,36 +87,36 @@ Clocks
      - Pin
      - Frequency
      - Target at SS
-     - clean-4 at SS
+     - clean-5 at SS
    * - core_clk
      - West, in
      - 1.0625 GHz (941.176 ps)
      - Mean of 545 to 595 ps from the pin to the partition flops. Skew
        80 ps in a partition and 100 ps over the block.
-     - 857.6 to 899.4 ps over the eight partitions. Skew 43.2 ps in each
-       partition and 343.1 ps over the block.
+     - 695.5 to 724.2 ps over the eight partitions. Skew at most 32.1 ps
+       in a partition and 95.6 ps over the block, the cfg divider aside.
    * - cfg_clk_out
      - West, out
      - 531.25 MHz (core_clk divided by 2)
      - cfg_clk at most 420 ps from the output cell of the divider, skew
        80 ps
-     - cfg_clk 137.3 ps, skew 49.9 ps. The edge leaves the pin 932 ps after
+     - cfg_clk 176.8 ps, skew 14.6 ps. The edge leaves the pin 776 ps after
        the core_clk edge at its pin.
    * - rx_clk[i]
      - South, under partition i
      - 664.0625 MHz at 50G, 322.27 MHz at 25G
      - At most 350 ps from the pin, skew 80 ps
-     - 168.9 to 169.8 ps, skew 30.0 ps
+     - 178.7 to 179.7 ps, skew 22.8 ps
    * - scan_clk
      - West, in
      - 100 MHz, shift only
      - None
-     - 969.2 ps mean at the registers of the top
+     - 736.8 ps mean at the registers of the top
 
 The insertion figures are the mean arrival over the flops of a domain in the
-flat layout, from ``make check-clocks-flat``. The scan_clk figure and the
-cfg_clk_out edge (late arrival, with derate) come from the sign-off timing of
-the top.
+flat layout of clean-5, from ``make check-clocks-flat``. The scan_clk figure
+and the cfg_clk_out edge (late arrival, with derate) come from the sign-off
+timing of the top in clean-5.
 
 core_clk
 --------
@@ -133,14 +129,28 @@ them, are trimmed to the mean arrival of the partitions. The lane paths then
 run between registers that are clocked about together, which is what the lane
 budgets assume.
 
-In clean-4 this is not met. The partition flops arrive at 857.6 to 899.4 ps
-and the registers of the top at a mean of 863.1 ps, about 270 ps after the
-595 ps of the mapper. Chip timing on the Liberty models of the block sees the
-real arrival, because the models carry the clock tree paths. The new layout
-aims at 570 ps, with about 340 ps from the pin to each partition pin (the
-eight within 20 ps) and a mean of about 230 ps inside the partition (the plan,
-section Clocks). In clean-4 the partition added 345.3 ps at SS (sign-off of
-fec_port).
+In clean-5 this is still not met. The partition flops arrive at 695.5 to
+724.2 ps and the registers of the top at a mean of 681.3 ps, about 85 to
+130 ps after the 595 ps of the mapper. Chip timing on the Liberty models of
+the block sees the real arrival, because the models carry the clock tree
+paths. The layout aimed at 570 ps, with about 340 ps from the pin to each
+partition pin and a mean of about 230 ps inside the partition (the plan,
+section Clocks). The partition adds 283.5 ps at SS (sign-off of fec_port), so
+the trunk reaches the partition pins at about 410 to 440 ps. Each BUFx16f
+stage of the trunk takes some 35 ps at SS whatever its wire, which bounds
+how early the trunk can be.
+
+The 528 port registers of the top are meant to lie within 47.1 ps of their
+mean. In clean-5 one of them, the elastic store request register of column 5,
+lies 51.1 ps after the mean at SS (38.4 ps at TT and 30.0 ps at FF are
+within the limit). See the open items.
+
+Each elastic store memory takes its clock from a tap of the register tree
+110 to 150 ps before the tree's target, through a BUFx4 of its own beside the
+memory. The memories are thus clocked ahead of the registers that write them,
+which eases hold at their address and data pins. In the flat layout of
+clean-5 they arrive at a mean of 657.9 ps, about 21 ps ahead of the mean of
+the top's registers.
 
 In scan mode a clock mux beside the ``core_clk`` pin puts scan_clk on the
 core root, and core_clk must then be held low.
@@ -177,7 +187,11 @@ reaches the partition pin on a plain wire of a few microns. The top has no
 register on rx_clk, so the rx budgets count from the ``rx_clk`` pin.
 
 scan_clk is the tester clock, for shift only. Outside scan mode it must be
-held low, with ``scan_mode`` and ``scan_en`` at 0.
+held low, with ``scan_mode`` and ``scan_en`` at 0. The eight partitions'
+``scan_clk`` pins are fed by a row tree built like the core_clk trunk, with
+the same levels and wires to every pin. On placement estimates each pin sees
+about 40 ps of slew at SS, where a single net from the west end had given the
+far pins over a nanosecond.
 
 Constraints and models
 ======================
@@ -221,8 +235,9 @@ models. ``rst_n`` and ``rx_rst_n`` are asynchronous. They need no timing
 relation to any clock on the chip, and inside the block each is bounded by one
 period of the domain that it resets.
 
-On the partition models, the worst slack of clean-4 over both modes is
-+49.8 ps for setup at SS and +8.4 ps for hold at FF.
+On the partition models, the worst slack of the top in clean-5 over both
+modes is +83.5 ps for setup at SS, and +7.3 ps for hold at FF (+26.9 ps at
+SS).
 
 Hand-off views
 --------------
@@ -267,6 +282,15 @@ the partition, and the SPEF of the partition under each of the eight
 instances. The SDC files serve to time the block alone, for example with the
 drivers and loads of the chip in place of the BUFx4 and 5 fF. Arcs through
 the SRAMs are estimates, because the memories have only a typical view.
+
+``make handoff`` also reads each view back against the layout. In clean-5 the
+GDS, both abstracts, every model of the partition and the functional models
+of the top agree with the layout. The shift models of the top
+fail the read-back, because they hold no setup or hold arc at the scan inputs
+of the top. Each chain runs from its scan input straight into a partition,
+and the partition models that the top is timed on carry no scan_clk arcs, so
+no check ends there. Flat shift timing stands in for these arcs (see the open
+items).
 
 Resets
 ======
@@ -341,7 +365,7 @@ Each scan flop is an SDFH, which has only a QN output, so a chain of n flops
 gives its input back after n shift cycles, inverted when n is odd. The lockup
 latches do not invert.
 
-.. list-table:: Chains of clean-4
+.. list-table:: Chains of clean-5
    :header-rows: 1
 
    * - Chains
@@ -352,27 +376,27 @@ latches do not invert.
      - Output
    * - 0, 6, 9, 12
      - 2m and 2m + 1
-     - 2 x 1,391
+     - 2 x 1,383
      - 240
-     - 3,022
+     - 3,006
      - Not inverted
    * - 1, 2, 4, 5, 8, 10, 13, 14
      - 2m and 2m + 1
-     - 2 x 1,391
+     - 2 x 1,383
      - 241
-     - 3,023
+     - 3,007
      - Inverted
    * - 3
      - 0 and 1
-     - 2 x 1,392
+     - 2 x 1,384
      - 240
-     - 3,024
+     - 3,008
      - Not inverted
    * - 7, 11, 15
      - 2m and 2m + 1
-     - 2 x 1,392
+     - 2 x 1,384
      - 241
-     - 3,025
+     - 3,009
      - Inverted
 
 Lockup latches (DLLx1) go wherever a chain changes clock domain. Each
@@ -387,14 +411,55 @@ To shift, hold ``scan_mode`` and ``scan_en`` at 1, ``rst_n`` and
 and clock scan_clk at up to 100 MHz. Our shift simulation drives ``scan_in``
 and strobes ``scan_out`` while scan_clk is low. On the netlists of clean-4 it
 ran 3,281 shift cycles through all 16 chains without a mismatch (run record
-"Fifth pass").
+"Fifth pass"). It has not been run on the netlists of clean-5, whose chains
+are 16 flops shorter.
 
 Capture per clock domain is not built. In capture (``scan_mode`` at 1,
 ``scan_en`` at 0) scan_clk reaches the core, cfg and rx flops together
 through trees of different insertion, and the design cannot pulse one domain
-at a time. Capture-mode timing has not been run on clean-4 and no capture
-constraints are handed off, so only shift is supported (Design review, case
-S2).
+at a time. The input and synchronizer registers of the rx FIFOs and the
+reset synchronizers then see paths of one pulse between domains, and some of
+them miss hold. No capture constraints are handed off, so only shift is
+supported (Design review, case S2).
+
+.. list-table:: Capture timing of clean-5, ``make check-capture``
+   :header-rows: 1
+
+   * - Scope
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold misses
+   * - fec_port alone
+     - SS
+     - +3,493.2
+     - -1.9
+     - 1
+   * - fec_port alone
+     - FF
+     - +3,584.1
+     - -6.9
+     - 2
+   * - fec_top on the partition models
+     - SS
+     - +4,404.3
+     - +26.9
+     - 0
+   * - fec_top on the partition models
+     - FF
+     - +4,509.9
+     - +7.3
+     - 0
+   * - Flat
+     - SS
+     - +4,149.8
+     - -102.5
+     - 56
+   * - Flat
+     - FF
+     - +4,344.3
+     - -114.4
+     - 56
 
 Power
 =====
@@ -405,7 +470,7 @@ pad, and the VSS bumps are offset from the VDD bumps by half a pitch both
 ways. The drop analysis puts the VDD bumps at (25 + 50a, 25 + 50b) um and the
 VSS bumps at (50 + 50a, 50 + 50b) um from the block origin. Each bump feeds
 the M9 straps of its rail under its pad at four points a strap. On the die of
-clean-4 that gives 68 VDD and 64 VSS bumps. Each rail has an M9 strap every
+clean-5 that gives 75 VDD and 56 VSS bumps. Each rail has an M9 strap every
 12.5 um, so a pad covers at least one strap of its rail wherever the bump grid
 of the chip falls. The drop figures below hold for the grid above, and a chip
 grid placed otherwise needs the analysis run again on its own bump positions.
@@ -425,7 +490,7 @@ corner, with the memories at the powers of the specification. It feeds the
 partition where the straps of the top cross its pins, and the top at its
 bumps.
 
-.. list-table:: Static IR drop at 0.7 V, own analysis on the layouts of clean-4
+.. list-table:: Static IR drop at 0.7 V, own analysis on the layouts of clean-5
    :header-rows: 1
 
    * - Level
@@ -434,17 +499,24 @@ bumps.
      - VSS
      - Limit
    * - fec_port
-     - 21.89 mW
+     - 20.95 mW
      - 0.52%
-     - 0.64%
+     - 0.70%
      - 1.2%
    * - fec_top, partitions included
-     - 195.98 mW
-     - 1.18%
+     - 187.62 mW
      - 0.94%
+     - 1.35%
      - 1.8%
 
-Even added up, the two levels stay within 1.70% on VDD and 1.58% on VSS.
+Even added up, the two levels stay within 1.46% on VDD and 2.05% on VSS.
+
+The feed points of the top were first still those of clean-4's wider die
+(68 VDD and 64 VSS bumps, one VDD row missing on the new die), and the
+analysis on them read 1.40% on VDD. They were generated again from
+clean-5's grid, and the figures above come from the analysis on the new
+feed points. The partition is fed from the layout of the top, so its
+figures stand.
 
 What rests on estimates
 =======================
@@ -457,14 +529,14 @@ What rests on estimates
   the activity of the workload run at the typical corner.
 * The top is signed off on the abstract and timing models of the partition.
   Our flat timing check covers the difference (see the open items).
-* In clean-4 the shift-mode sign-off of the top read the functional model of
-  the partition, written with ``scan_mode`` at 0, so the paths from the
-  partition ``scan_clk`` pin were not in it. The scan inputs of the top are
-  bounded by the scan period.
+* The partition models that the top is timed on carry no scan_clk arcs, so
+  the shift-mode sign-off of the top in clean-5 does not see the paths from
+  the partition ``scan_clk`` pins or into the partition scan inputs. Flat
+  shift timing covers them (see the open items).
 * The three SPEF corners hold the same parasitics, because the kit has one
   extraction rule set.
-* The new outline and its core_clk split of about 340 ps and 230 ps are
-  figures of the plan. The release run will measure them.
+* The slew of about 40 ps at the partition ``scan_clk`` pins rests on
+  placement estimates.
 
 Open items
 ==========
@@ -478,61 +550,60 @@ Open items
      - Target
      - Cause and next step
    * - core_clk insertion to the partition flops
-     - 857.6 to 899.4 ps (clean-4)
+     - 695.5 to 724.2 ps (clean-5)
      - 545 to 595 ps
-     - The pin lies at the west end of an 840 um die. The new layout splits
-       the window between the levels (Design review, case T1).
-   * - core_clk skew over the block
-     - 343.1 ps (clean-4)
-     - 100 ps
-     - The early end is the cfg divider and its neighbours on the register
-       tree of the top. In the new layout the divider is no skew sink, and
-       the registers of the top hang on the trunk of the partitions.
+     - The trunk from the west pin reaches the partition pins at about 410 to
+       440 ps, because each BUFx16f stage takes some 35 ps at SS whatever
+       its wire, and the partition adds 283.5 ps. Three attempts are recorded
+       in the run record "Sixth pass" (Design review, cases T1, L1 and L2).
    * - Clock spread at the port registers of the top
-     - 65.2 ps at SS, 54.6 ps at TT, 49.7 ps at FF (clean-4)
+     - 51.1 ps at SS, 38.4 ps at TT, 30.0 ps at FF (clean-5)
      - 47.1 ps
-     - The lane registers of column 7, at the east end of the strip, see
-       core_clk late, and nothing balances the port registers among
-       themselves.
-   * - Slew at a lockup latch output
-     - ``scan_lockup_3_0``, 328.6 ps at SS (clean-4)
-     - 320 ps
-     - The latch drove a partition scan input about 280 um away. In the new
-       layout it stands beside the scan input that it drives.
-   * - Hold buffers at the top
-     - 18.49% of the cell area (clean-4)
-     - 8%
-     - The rx inputs of the partitions took their hold delay at the top. In
-       the new layout the partition places it (Design review, case T5).
-   * - Static IR drop in sign-off
-     - No figure. Own analysis 0.52% and 0.64% in the partition, 1.18% and
-       0.94% at the top (clean-4)
+     - One of the 528 registers, the elastic store request register of
+       column 5, is late. The BUFx4 that clocks the memory of that column
+       hangs on the trim chain ahead of the register's leaf with 8 fF of
+       wire, because the memories are hooked onto the tree after the trim.
+       The fix is to place each memory's buffer beside its tap, or to hook
+       the memories on before the trim.
+   * - Power and static IR drop in sign-off
+     - No figure. Own analysis 0.52% on VDD and 0.70% on VSS in the
+       partition, 0.94% and 1.35% at the top (clean-5)
      - 1.2% and 1.8%
-     - Tool row. The sign-off command refuses the negative SRAM power
+     - Tool rows. The sign-off command refuses the negative SRAM power
        offsets.
-   * - Flat timing in shift mode
-     - 38 output ports up to 26.0 ps short of hold at FF (clean-4)
-     - Met
-     - The flat session counts port budgets from the mean over all flops,
-       partitions included. Sign-off on the models gives +8.4 ps.
+   * - Shift models of the top
+     - No setup or hold arc at the scan inputs (clean-5)
+     - Read-back passes
+     - The partition models that the top is timed on carry no scan_clk
+       arcs. Flat shift timing stands in and is met, with setup +3,727.8 ps
+       at SS and hold +13.4 ps at SS and +4.2 ps at FF.
    * - Hold repair of the top
-     - Up to 12 ps between the parasitics of the flow and those of sign-off
-       at the partition clock pins. Flat hold +4.1 ps at FF (clean-4), and
-       -4.4 ps on a later trial (top-eco-8).
+     - Sign-off hold +7.3 ps at FF, flat functional hold +4.2 ps
+       at FF (clean-5)
      - Met
-     - The repair is to be judged on the sign-off extraction of the final
-       layout.
+     - The ECO rounds of the top still repair hold on the parasitics of the
+       round before, not on those of the last route.
    * - Capture mode
-     - Not built and not timed
+     - Hold -102.5 ps at SS and -114.4 ps at FF flat, -1.9 ps and
+       -6.9 ps in the partition alone (clean-5)
      - Capture per domain
-     - Design review, case S2
-   * - Size and aspect
-     - 60,779 cells in a partition at synthesis against about 26,000, and a
-       die of 3.66:1 (clean-4)
-     - About 3:1
-     - The new outline gives 2.95:1 (Design review, cases T2 and T3).
+     - The domains race at the rx FIFOs and the reset synchronizers, 56
+       endpoints flat at each corner. Per-domain capture clock
+       enables need an RTL change, which is not built (Design review, case
+       S2).
+   * - Size
+     - 59,906 cells in a partition at synthesis (clean-5)
+     - About 26,000
+     - Design review, case T2.
 
-.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (clean-4)
+Run clean-5 closes four items of clean-4: the core_clk skew over the block
+(95.6 ps against 100 ps), the slew at the lockup latch outputs (sign-off
+electrical checks pass at both levels), the hold buffers of the top (6.16%
+against 8%) and flat hold in shift mode (+4.2 ps at FF, where 38 output
+ports of clean-4 fell up to 26.0 ps short). The aspect of the block is now
+2.95:1.
+
+.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (clean-5)
    :header-rows: 1
 
    * - Level
@@ -543,13 +614,13 @@ Open items
      - Total
    * - fec_port
      - 0.00
-     - 0.60
-     - 2.06
-     - 0.28
-     - 2.94
+     - 0.27
+     - 2.01
+     - 1.11
+     - 3.39
    * - fec_top
-     - 0.11
-     - 13.25
-     - 1.69
-     - 3.45
-     - 18.49
+     - 0.29
+     - 3.67
+     - 1.76
+     - 0.43
+     - 6.16

@@ -280,6 +280,24 @@ run on that layout.
      - 0
      - 1 (router and deck: one M3 corner spacing)
      - 3,426 standard cells (25,081 cells)
+   * - clean-5 (``make signoff``, fresh clone, one go; release 1.0)
+     - fec_port
+     - sign-off (OPEN: power and ir stopped by the tool)
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,703 standard cells (61,752 cells)
+   * - clean-5 (memory taps ahead of their writers, scan_clk row tree)
+     - fec_top
+     - sign-off (FAIL: port register clock spread 51.1 ps at SS; OPEN with its pending row; power and ir stopped by the tool)
+     - +83.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,269 standard cells (23,002 cells)
 
 Records:
 
@@ -320,6 +338,10 @@ Records:
   and the surviving mutants' tests and proofs. Rehearsals of ``.ci/run`` on
   fresh clones with an empty HOME passed in 23 min 2 s and 23 min 54 s on a
   loaded machine, and in 20 min 27 s after the mutant tests.
+* "Release 1.0": run clean-5, one ``make signoff`` from a fresh clone with
+  an empty HOME, the elastic store memories clocked ahead of their writers,
+  the scan_clk row tree, the metal ECO stage, the split proof that decides
+  partition mutant 104, and the hand-off views of clean-5.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.

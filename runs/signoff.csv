@@ -1,27 +1,27 @@
 name,figure,value
 fec_port,bench_gbps,400
-fec_port,cell_area_um2,8700.32
+fec_port,cell_area_um2,8702.95
 fec_port,core_area_um2,16754.2
 fec_port,die_area_um2,18009.2
 fec_port,excepted_endpoints,73
 fec_port,exceptions,14
-fec_port,hold_slack_ns,0.005365
+fec_port,hold_slack_ns,0.004548
 fec_port,max_delays_ns,2.44706
 fec_port,period_ns,0.941176
-fec_port,setup_slack_ns,0.020465
+fec_port,setup_slack_ns,0.036999
 fec_port,synth_cells,59906
 fec_port,timed_endpoints,22783
-fec_port,wire_length_um,390513
+fec_port,wire_length_um,391268
 fec_top,bench_gbps,400
-fec_top,cell_area_um2,3425.78
+fec_top,cell_area_um2,3268.66
 fec_top,core_area_um2,188096
 fec_top,die_area_um2,192435
 fec_top,excepted_endpoints,236
 fec_top,exceptions,18
-fec_top,hold_slack_ns,0.005315
+fec_top,hold_slack_ns,0.007286
 fec_top,max_delays_ns,12.4471
 fec_top,period_ns,0.941176
-fec_top,setup_slack_ns,0.012866
+fec_top,setup_slack_ns,0.083517
 fec_top,synth_cells,18305
 fec_top,timed_endpoints,18690
-fec_top,wire_length_um,209847
+fec_top,wire_length_um,207132

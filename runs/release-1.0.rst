@@ -1,0 +1,317 @@
+Release 1.0
+===========
+
+Release 1.0 is built by one ``make signoff`` from a fresh clone of commit
+62507fa with an empty HOME, run clean-5, started at 11:23. The layouts of
+both levels and the sign-off command's runs on them completed in one go;
+the top's sign-off ended at 16:10, 4 h 47 min after the start. The run's
+own-check phase then ran the hold, SLVT, utilization, clock and flat timing
+checks, whose figures are below. The rest of that phase (the drop analysis,
+capture timing, the function checks and the scan simulations) was still
+running when this record was written and was stopped with the session. The
+drop analysis, capture timing and both scan simulations were run on the same
+layouts beside it, from a checkout of a later commit whose check scripts
+are the same. The function checks (``make checks``) run in CI on every
+commit.
+
+Beside the run, the machine also carried a retry of the sign-off command's
+``ir`` check on port-n1 (two jobs, 13 minutes), the split proof of mutant
+104 (one thread), the hand-off views from 15:33 and the partition's release
+run from 16:39.
+
+Changes since the sixth pass
+----------------------------
+
+The elastic store memories at the top take their clock from a register-tree
+net 110 to 150 ps before the tree's target instead of 30 to 60 ps. The sixth
+pass had them 22 ps after the registers that write them (701.2 against
+678.6 ps at SS, flat), so their 50 ps hold time at the address and data pins
+was met by hold buffers, 8.04 points of the top's area. The sixth pass's
+record and pending row said the memories should be clocked later; a fresh
+reading of its hold paths at FF shows the opposite (the memory's clock pin at
+496.2 ps, the read pointer registers at 426.3 ps, and five BUFx2 on each
+address pin). Writes into the memory had 413.5 ps of setup slack at SS and the
+read paths 507.9 ps, so an earlier memory clock costs nothing there. On
+top-n2's placement, the tree stage's hold repair then inserted 2,419 buffers
+instead of 4,455, with the same worst setup slack (+75.2 ps).
+
+The partitions' ``scan_clk`` pins are fed by a row tree built as the core_clk
+trunk is. On one net from the west end the far pins saw 1,125 ps of slew at
+SS in top-n2 and arrived 114 to 446 ps after the port. On top-n2's placement
+the row tree gives 41 ps of slew and arrivals within 5 ps of each other.
+
+A metal ECO stage follows the top's last ECO round. It reads a committed list
+of the sign-off run's routing markers, routes the nets that they name again
+and checks a window round each marker with the router's own check. The list
+is empty in this run.
+
+Partition mutant 104 is decided (section "Mutant 104").
+
+Sign-off
+--------
+
+.. list-table:: Sign-off of run clean-5 (signoff 1.6d, recorded)
+   :header-rows: 1
+
+   * - Figure
+     - fec_port
+     - fec_top
+   * - Verdict as recorded
+     - OPEN, 25 passed; open: power, ir (tool rows)
+     - FAIL, 24 passed; failed: clocks; open: power, ir, levels
+   * - Verdict with the new pending row (``--only clocks,levels``)
+     - 
+     - OPEN on clocks (port register spread) and levels (the partition is OPEN)
+   * - Setup at SS, both modes
+     - +37.0 ps
+     - +83.5 ps (shift +3,726.2 ps)
+   * - Hold, worst of SS and FF, both modes
+     - +4.5 ps (FF)
+     - +7.3 ps (FF), +26.9 ps at SS
+   * - Die
+     - 86.40 x 208.44 um, 18,009 um2
+     - 753.41 x 255.42 um, 192,435 um2
+   * - Placed cells, standard-cell area
+     - 61,752, 8,702.9 um2
+     - 23,002, 3,268.7 um2
+   * - Clock slew at TT
+     - 48.4 ps
+     - 43.6 ps
+   * - Port register spread, core_clk
+     - 31.2 ps
+     - 51.1 ps at SS (one of 528 over 47.1 ps), 38.4 ps at TT, 30.0 ps at FF
+   * - Routing, DRC, LVS
+     - 0 router markers, deck clean, LVS passes
+     - 0 router markers, deck clean, LVS passes (partitions traced to their pins)
+   * - Bench, gate level, coverage
+     - 16 bench items, 22 of 22 gate-level runs, 100% lines and branches
+     - 23 bench items, 22 of 22 gate-level runs, 100% lines and branches
+   * - Mutants caught (all, control)
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+The top's ``clocks`` item in the report:
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.051149 ns (at most 0.047059),
+   g_column[5].u_es.request$_SDFF_PP0_/CLK at 0.7325, mean 0.6813;
+   1 of 528 port registers over
+
+Column 5's memory takes its clock from a trim net ahead of that register's
+leaf. The BUFx4 on that net (``clock_trim_core_clk_2752166``) now drives
+8.7 fF, 8 fF of it the wire to the memory's own BUFx4, and takes 36.4 ps
+with 37.6 ps of output slew at SS, where it drove one trim buffer before.
+The stages after it slow with it, and the register's leaf arrives about
+25 ps later than the trim had placed it. The memories are hooked onto the
+tree after the trim has balanced the registers, so the trim never sees that
+load. The fix is to place each memory's BUFx4 beside its tap, so the tap
+net carries a pin load only, or to hook the memories on before the trim. It
+needs the top's tree stage again and stands in ``signoff/pending`` for
+this release.
+
+Own checks
+----------
+
+.. list-table:: Own checks on clean-5's layouts
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - Hold-buffer area (``make check-hold``)
+     - fec_port 3.39%, fec_top 6.16% (limit 8%)
+     - pass
+   * - SLVT share (``make check-slvt``)
+     - fec_port 7.53%, fec_top 6.84% (limit 32%)
+     - pass
+   * - Partition utilization (``make check-utilization``)
+     - 55.07% (56% within one point)
+     - pass
+   * - core_clk insertion, flat (``make check-clocks-flat``)
+     - partition flops 695.5 to 724.2 ps from the pin (545 to 595 ps)
+     - fail, pending
+   * - core_clk skew over the hierarchy, flat
+     - 95.6 ps (100 ps); per partition 32.1 ps
+     - pass
+   * - rx_clk and cfg_clk insertion and skew, flat
+     - rx_clk 178.7 to 179.7 ps, skew 22.8 ps; cfg_clk 176.8 ps, skew 14.6 ps
+     - pass
+   * - Flat timing, functional and shift (``make check-flat``)
+     - functional: setup +37.1 ps, hold +13.4 ps at SS and +4.2 ps at FF;
+       shift: setup +3,727.8 ps, hold +13.4 ps at SS and +4.2 ps at FF
+     - pass
+   * - Static IR drop at the specification's memory powers (``make check-ir``)
+     - fec_port 0.70% VSS, 0.52% VDD (1.2%); fec_top 0.94% VDD, 1.35% VSS (1.8%), on the feed points generated again from clean-5's grid (1.40% VDD on clean-4's stale ones)
+     - pass
+   * - Capture mode (``make check-capture``)
+     - partition alone: hold -1.9 ps at SS (1 endpoint), -6.9 ps at FF (2);
+       top on the models: +26.9 and +7.3 ps; flat: -102.5 ps at SS and
+       -114.4 ps at FF (56 endpoints each); setup met everywhere
+     - fail, pending
+   * - Scan shift (``make scan-port scan-top``)
+     - partition: 4 chains, 1,640 shift cycles, no mismatch; top: 16 chains, 3,265 shift cycles, no mismatch
+     - pass
+   * - Hand-off views read back (``make handoff``)
+     - fec_port: LEF and every model at three corners in both modes pass;
+       fec_top: LEF, GDS and functional models pass, shift models at SS,
+       TT and FF miss (no setup or hold arc at the scan inputs)
+     - fail on the top's shift models
+
+.. list-table:: Hold buffers by cause, percent of the level's standard-cell area (``make check-hold``, clean-5)
+   :header-rows: 1
+
+   * - Cause
+     - fec_port (8,702.9 um2)
+     - fec_top (3,268.7 um2)
+   * - macro pin
+     - 0.27
+     - 3.67
+   * - scan shift
+     - 2.01
+     - 1.76
+   * - domain crossing
+     - 0.00
+     - 0.29
+   * - other
+     - 1.11
+     - 0.43
+   * - total
+     - 3.39
+     - 6.16
+
+The top's hold repair inserted 2,126 buffers at the tree stage (4,455 in
+top-n2 with its earlier memory taps), 2 in the SS round and 288 and 350 in
+the two FF rounds on the routed layout. In the flat layout the memories'
+clock pins arrive at 627.3 to 692.6 ps (mean 657.9 ps) against the top's
+registers' mean of 679.2 ps, so on average about 21 ps ahead of them, not
+the 50 ps aimed at; the taps are chosen on placement estimates before the
+memories' own buffers and wires are counted.
+
+Hand-off views
+--------------
+
+``make handoff RUN_NAME=clean-5`` ran in the clean-run's folder after the
+top's GDS was written. Every view names run clean-5 and commit
+62507fa47cc9 with the suffix "-dirty", because the sign-off command's
+``--record`` had already written its rows into ``runs/signoff.csv`` of that
+folder; no other file differed. All views of both levels were written: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF at three corners and the SDC of both modes. The read-back
+passes for the partition's LEF and its six models, the top's LEF, GDS and
+its three functional models. It fails for the top's three shift-mode
+models:
+
+::
+
+   FAIL: no setup arc of the netlist was compared
+   FAIL: no hold arc of the netlist was compared
+   fec_top model read back, mode shift, corner TT: 2 misses
+
+Each of the top's scan inputs now drives a partition's scan input
+directly, and the partition models that the top is timed on carry no
+scan_clk arcs, so the top's shift-mode model has no setup or hold arc at
+those inputs. clean-4's views had 16 of each. The shift timing of the
+chains rests on flat timing, which passes. A partition model with its
+shift arcs, or a top model written from flat timing, is needed to close it.
+
+
+Mutant 104
+----------
+
+The monolithic proof of the solver's pending flag stayed undecided. The
+property is now split into five proofs at the unit boundaries. A shared ledger
+keeps counts from signals between the units: codewords started and not yet
+taken by the Chien search (saturating at 15), buffer rows of taken codewords
+not yet released, and FIFO reads in flight. Each part asserts its own terms
+and assumes only terms that an earlier part proves, so the chain has no
+circle.
+
+.. list-table:: Split proof of the pending flag (abc pdr, one thread)
+   :header-rows: 1
+
+   * - Part
+     - Proves
+     - Assumes
+     - Proof
+     - Planted fault
+   * - pending_split_fifo
+     - a FIFO read only with its enable, the row two cycles later
+     - nothing
+     - under 1 s, PASS
+     - the FIFO ignores its read enable: fails at step 5
+   * - pending_split_release
+     - a take only while a result is valid; released rows never exceed
+       those owed
+     - nothing
+     - 43 s, PASS
+     - every error-value pass requests its row: fails at step 15
+   * - pending_split_results
+     - a take only while a codeword waits untaken
+     - takes only valid results
+     - under 1 s, PASS
+     - a run that begins keeps pending: fails at step 31
+   * - pending_split_buffer
+     - a start only while no codeword waits untaken (occupancy and rows in
+       flight never exceed 127)
+     - the three above
+     - 184 s, PASS
+     - reads stop at 140 rows instead of 124: fails at step 135
+   * - pending_split_solver
+     - ``pending`` never set, so ``ready`` equals ``~busy``
+     - takes only valid results, starts alone
+     - under 1 s, PASS
+     - every start sets pending: fails at step 2
+
+Since ``pending`` never rises, mutant 104 (``ready`` as ``~busy``) is equal to
+the design, and its pending row is removed. The monolithic proof ``pending``
+stays in ``make mutant-proofs`` as a listed miss: it gives no result within
+its two-hour limit, so that target still reports a failure. The split proofs
+run with ``make -C tests/mutants pending-split pending-split-fault`` (about
+four minutes). The sign-off command still counts the mutant as a survivor.
+
+Tool rows tried again
+---------------------
+
+signoff 1.6d's ``ir`` check was run again alone on port-n1's layout. It stops
+as before with "power.macro_mw: fakeregfile_128x64 must be a macro of the
+layout, with a power above zero", so the four tool rows stand.
+
+Bump feed points
+----------------
+
+The top's feed points for the drop analysis (``signoff/fec_top.power.toml``,
+written by ``make power-feed`` from the power grid and committed) were still
+those of clean-4's die, 839.81 um wide: 68 VDD and 64 VSS bumps, some beyond
+the east edge of the 753.41 um die and one VDD row missing. No rule
+rebuilds the file when the outline changes. On them the top's own drop
+analysis read 1.40% on VDD. The file was generated again from clean-5's
+grid (75 VDD and 56 VSS bumps) and ``make check-ir-top`` rerun on clean-5's
+layout:
+
+::
+
+   | VDD  | 6.57      | 0.939    | sram_clock_1 (46.7, 251.4)   | 1.8       | pass   |
+   | VSS  | 9.43      | 1.347    | FILLER_924_826 (46.8, 251.6) | 1.8       | pass   |
+
+The sign-off command's own drop analysis stops on the memory power offsets
+at both levels, so no sign-off figure depends on the file in this run.
+
+Release run
+-----------
+
+``signoff run --release`` on ``fec_port`` was started on clean-5's layout
+at 16:39 and had not ended when this record was written; its outcome is not part of this record. ``--release`` on ``fec_top`` was not run: its drc
+check alone took 39 minutes in clean-5, and the session ended first.
+
+What was not done
+-----------------
+
+- The port register spread: the fix of the memories' clock buffers needs
+  the top's tree stage again.
+- The core_clk window stays at 695.5 to 724.2 ps after the three attempts
+  of the sixth pass.
+- Capture-mode races: the RTL's per-domain capture clock enables are not
+  built.
+- The top's hold repair on the last route's parasitics.
+- A partition model with scan_clk arcs, for the top's shift-mode view.
+- ``signoff run --release`` on the top.

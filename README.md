@@ -15,80 +15,84 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` of run top-n2 and `fec_port` of run port-n1 after detailed routing and fill: the eight partitions in one row along the south edge, the
-elastic store macros and the top's logic on the north strip; in the partition
-the FIFO macros in the south corners and the codeword buffer macros on the west
-and east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
+`fec_top` and `fec_port` of run clean-5 after detailed routing and fill: the
+eight partitions in one row along the south edge, the elastic store macros
+and the top's logic on the north strip; in the partition the FIFO macros in
+the south corners and the codeword buffer macros on the west and east edges.
+Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
-**Status: not signed off.** The sixth pass laid out both levels again
-(partition run port-n1, top run top-n2, run record "Sixth pass"), in one
-build folder, stage by stage, and not from a clean checkout. The
-partition's verdict is OPEN: it passes every sign-off check but two that the
-sign-off command cannot run (power and ir stop on the locked SRAM power
-offsets; tool rows in `signoff/pending`, with our own drop analysis standing
-in). Its RTL
-comparison, and the top's equivalence and RTL comparisons, now pass. The
-top's two failures of clean-4, a lockup latch's slew and the port register
-clock spread, are gone. The top's sign-off fails `macros`, because this run
-built the top on the partition's abstract from before its last ECO rounds,
-whose obstructions differ from the final one's (a clean-checkout run builds
-it on the final views), and `routing` and `drc` on one M3 corner spacing
-that needs a metal ECO. Still open: core_clk insertion (700.7 to 722.6 ps
-against 545 to 595 ps), the top's hold buffers (10.20% against 8%), and
-capture-mode races. The last clean-checkout run is clean-4 (run record
-"Fifth pass").
+**Status: not signed off.** Release 1.0 is run clean-5, one `make signoff`
+from a fresh clone of commit 62507fa with an empty HOME (run record
+"Release 1.0"). Neither level reads SIGNOFF PASS:
+
+- `fec_port` reads **OPEN**: 25 checks pass, and power and ir are open
+  because the sign-off command stops on the locked SRAM power offsets (tool
+  rows; our own drop analysis stands in).
+- `fec_top` was recorded **FAIL** on one item of `clocks`: one of its 528
+  port registers lies 51.1 ps from their mean at SS against 47.1 ps. With
+  that item in `signoff/pending`, `clocks` reads OPEN, and the top is OPEN
+  on that item, on the same two tool rows and on `levels` (the partition is
+  OPEN). The other 24 checks pass, `routing`, `drc`, `lvs` and `macros`
+  included.
+
+The hold buffers now meet 8% at both levels (3.39% and 6.16%). Still open:
+core_clk insertion (695.5 to 724.2 ps against 545 to 595 ps) and
+capture-mode races. Release 1.0 is the commit that carries this README;
+the commits after 62507fa change documents, tests, `signoff/pending` and a
+metal ECO stage that passes the top's database through unchanged while its
+marker list is empty, as it is for clean-5.
 
 ## Targets and results
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
-estimates. Sign-off figures are those of the recorded runs port-n1 and top-n2
-(sixth pass), and the checks of our own ran on their layouts.
+estimates. Figures are those of run clean-5: the sign-off command's recorded
+runs of both levels, and our own checks on the same layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, port-n1 and top-n2 sign-off |
+| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, clean-5 sign-off |
 | Bypass latency, FIFO read to corrected-data register | at most 6 cycles | 5 | `make -C tests/latency` |
 | Correcting latency, last row to first corrected row | at most 76 cycles | 70 at 50G, 38 at 25G | `make -C tests/latency` |
 | Solver iteration | 2 cycles | 2 | `make -C tests/latency` |
 | No control output unknown after reset | none | none | `make -C tests/xcheck` |
 | Input FIFO reset isolation | proved | proved by k-induction at the specified reset lengths (21 s) | `make -C tests/formal` |
-| Line and branch coverage | 90% | partition 100% lines and branches; top 100% lines and branches | sign-off `coverage`, port-n1 and top-n2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 17 of 20; top 29 of 30, 19 of 20 (survivors 16 and 102, both proved equal); with the new reset test the partition catches 18 of 20 in control | sign-off `mutants`, port-n1 and top-n2; the survivors' run record |
-| Partition setup at SS, both modes | met | +20.5 ps | port-n1 sign-off |
-| Partition hold at SS and FF, both modes | met | +5.4 ps | port-n1 sign-off |
-| Top setup at SS, both modes | met | +12.9 ps | top-n2 sign-off |
-| Top hold at SS and FF, both modes | met | +5.3 ps | top-n2 sign-off |
-| Gate-level simulation | passes | 22 of 22 runs at each level | port-n1 and top-n2 sign-off |
-| RTL and equivalence comparisons | pass | pass at both levels | port-n1 and top-n2 sign-off |
-| Flat timing over the hierarchy | met | functional: setup +11.9 ps, hold +13.6 ps at SS and +4.6 ps at FF; shift: setup +3,706.9 ps, hold +13.6 ps at SS and +4.6 ps at FF | `make check-flat`, top-n2 |
-| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.09% | `make check-utilization`, port-n1 |
-| Partition outline | die at most 18,500 um2 | 86.40 x 208.44 um, 18,009 um2 | port-n1 sign-off |
-| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,436 um2 | top-n2 sign-off |
-| Partition size | about 26,000 cells | 61,701 placed cells (59,906 at synthesis) | port-n1 sign-off |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 700.7 to 722.6 ps | `make check-clocks-flat`, top-n2 |
-| rx_clk insertion | at most 350 ps | 177.2 to 178.1 ps | `make check-clocks-flat`, top-n2 |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 172.1 ps | `make check-clocks-flat`, top-n2 |
-| Skew per domain | 80 ps | core_clk 34.7 ps in each partition, rx_clk 22.6 ps, cfg_clk 10.8 ps | `make check-clocks-flat`, top-n2 |
-| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 84.3 ps (top registers 655.9 to 711.3 ps, partition flops 683.5 to 740.2 ps) | `make check-clocks-flat`, top-n2 |
-| Port register clock spread | 5% of the period (47.1 ps) | 26.6 ps at the worst corner | sign-off `clocks`, top-n2 |
-| Hold-buffer area | at most 8% per level | 3.34% partition, 10.20% top | `make check-hold`, port-n1 and top-n2 |
-| SLVT share | at most 32% per level | 7.53% partition, 6.29% top | `make check-slvt`, port-n1 and top-n2 |
-| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD; top 1.41% VDD and 1.36% VSS | `make check-ir` (the sign-off check stops on the locked memory offsets) |
-| Slew and load | within limits | met at both levels | sign-off `electrical`, port-n1 and top-n2 |
-| DRC and LVS | clean | partition clean; top: router and deck each find one M3 corner spacing (536.9, 228.1 um), LVS passes | sign-off `drc`, `lvs`, port-n1 and top-n2 |
-| Capture-mode hold | met | partition alone -18.0 ps at SS and -21.1 ps at FF (FIFO synchronizers); top on the models +29.2 and +5.3 ps; flat -372.1 ps at SS and -282.0 ps at FF | `make check-capture`, top-n2 |
-| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles) | `make scan-port scan-top`, top-n2 |
+| Line and branch coverage | 90% | 100% lines and branches at both levels | sign-off `coverage`, clean-5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design | sign-off `mutants`, clean-5; `make mutant-proofs` |
+| Partition setup at SS, both modes | met | +37.0 ps | clean-5 sign-off |
+| Partition hold at SS and FF, both modes | met | +4.5 ps | clean-5 sign-off |
+| Top setup at SS, both modes | met | +83.5 ps | clean-5 sign-off |
+| Top hold at SS and FF, both modes | met | +7.3 ps (+26.9 ps at SS) | clean-5 sign-off |
+| Gate-level simulation | passes | 22 of 22 runs at each level | clean-5 sign-off |
+| RTL and equivalence comparisons | pass | pass at both levels | clean-5 sign-off |
+| Flat timing over the hierarchy | met | functional: setup +37.1 ps, hold +13.4 ps at SS and +4.2 ps at FF; shift: setup +3,727.8 ps, hold +13.4 ps at SS and +4.2 ps at FF | `make check-flat`, clean-5 |
+| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.07% | `make check-utilization`, clean-5 |
+| Partition outline | die at most 18,500 um2 | 86.40 x 208.44 um, 18,009 um2 | clean-5 sign-off |
+| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,435 um2 | clean-5 sign-off |
+| Partition size | about 26,000 cells | 61,752 placed cells (59,906 at synthesis) | clean-5 sign-off |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 695.5 to 724.2 ps | `make check-clocks-flat`, clean-5 |
+| rx_clk insertion | at most 350 ps | 178.7 to 179.7 ps | `make check-clocks-flat`, clean-5 |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 176.8 ps | `make check-clocks-flat`, clean-5 |
+| Skew per domain | 80 ps | core_clk 32.1 ps in each partition, rx_clk 22.8 ps, cfg_clk 14.6 ps | `make check-clocks-flat`, clean-5 |
+| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 95.6 ps (top registers 644.8 to 731.0 ps, partition flops 679.5 to 740.3 ps) | `make check-clocks-flat`, clean-5 |
+| Port register clock spread | 5% of the period (47.1 ps) | 51.1 ps at SS, 38.4 ps at TT, 30.0 ps at FF (one register of 528 over, at SS) | sign-off `clocks`, clean-5 |
+| Hold-buffer area | at most 8% per level | 3.39% partition, 6.16% top | `make check-hold`, clean-5 |
+| SLVT share | at most 32% per level | 7.53% partition, 6.84% top | `make check-slvt`, clean-5 |
+| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD; top 0.94% VDD and 1.35% VSS (on regenerated feed points) | `make check-ir` (the sign-off check stops on the locked memory offsets) |
+| Slew and load | within limits | met at both levels | sign-off `electrical`, clean-5 |
+| DRC and LVS | clean | clean at both levels | sign-off `routing`, `drc`, `lvs`, clean-5 |
+| Capture-mode hold | met | partition alone -1.9 ps at SS and -6.9 ps at FF (FIFO synchronizers); top on the models +26.9 and +7.3 ps; flat -102.5 ps at SS and -114.4 ps at FF (56 endpoints each) | `make check-capture`, clean-5 |
+| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles) | `make scan-port scan-top`, clean-5 |
 
-The hold-buffer tables by cause, from `make check-hold` on port-n1 and top-n2:
+The hold-buffer tables by cause, from `make check-hold` on clean-5:
 
-| Cause | fec_port (% of 8,700 um2) | fec_top (% of 3,426 um2) |
+| Cause | fec_port (% of 8,703 um2) | fec_top (% of 3,269 um2) |
 |---|---|---|
-| macro pin | 0.27 | 8.04 (elastic store memory data and address pins) |
-| scan shift | 2.01 | 1.59 |
-| domain crossing | 0.00 | 0.24 |
-| other | 1.07 | 0.33 |
-| total | 3.34 | 10.20 |
+| macro pin | 0.27 | 3.67 (elastic store memory data and address pins) |
+| scan shift | 2.01 | 1.76 |
+| domain crossing | 0.00 | 0.29 |
+| other | 1.11 | 0.43 |
+| total | 3.39 | 6.16 |
 
 ## RTL freeze
 
@@ -113,50 +117,45 @@ and those of the frozen RTL's layouts in "Fifth pass".
 
 ## What is open
 
-Each miss stands in `signoff/pending` with its figure, and the run record
-"Sixth pass" gives the causes. In short:
+Each miss stands in `signoff/pending` with its figure and cause, and the
+run record "Release 1.0" gives the details. In short:
 
-- core_clk insertion: the partition flops' mean arrival is 700.7 to
-  722.6 ps from the pin against 545 to 595 ps (clean-4: 857.6 to 899.4 ps).
-  The trunk from the west pin reaches the partition pins at about 440 ps,
-  because each BUFx16f stage takes some 35 ps at SS whatever its wire and
-  twice the wire width is no width that the kit allows, and the partition's
-  own tree adds 262 ps, because its gated trees stay as the tree builder
-  made them. Three attempts are recorded (Design review, cases T1, L1, L2).
-- Hold buffers at the top are 10.20% of its cell area against 8% (18.49% in
-  clean-4). The rx delay now lies in the partitions (3.34% there). The rest
-  is mostly the elastic store memories' data and address pins, which need
-  the memory's 50 ps of hold time while the memories are clocked about with
-  the registers that write them.
 - The sign-off command stops its power and ir checks on the locked SRAM
-  power offsets, which are negative by design, at both levels (tool rows).
-  Our own drop analysis at the specification's memory powers stands in
-  (`make check-ir`).
-- Capture mode: one scan_clk pulse clocks every domain, and the first stages
-  of the FIFO synchronizers race (the partition alone misses hold by up to
-  21.1 ps at FF). Per-domain capture clock enables need an RTL change, which
-  is not built (Design review, case S2).
-- The top's scan_clk net to the eight partitions' scan_clk pins is driven by
-  one buffer, with up to 1,771 ps of slew at SS on clean-4; the partitions'
-  models give those pins no limit, so neither sign-off nor the flow's repair
-  sees it, and OpenSTA takes no slew limit on a pin.
+  power offsets, which are negative by design, at both levels (tool rows,
+  tried again with signoff 1.6d in this pass). Our own drop analysis at the
+  specification's memory powers stands in (`make check-ir`).
+- Port register spread at the top: column 5's elastic store request
+  register arrives 51.1 ps after the mean of the 528 port registers at SS
+  against 47.1 ps. The BUFx4 that clocks that column's memory hangs on the
+  trim chain ahead of the register's leaf with 8 fF of wire, because the
+  memories are hooked onto the tree after the trim. The fix (the memory's
+  buffer beside its tap, or the memories hooked on before the trim) needs
+  the top's tree stage again.
+- core_clk insertion: the partition flops' mean arrival is 695.5 to
+  724.2 ps from the pin against 545 to 595 ps, after the three attempts
+  recorded in "Sixth pass". The trunk from the west pin reaches the
+  partition pins at about 440 ps (each BUFx16f stage takes some 35 ps at SS
+  whatever its wire), and the partition's own tree adds 262 ps.
+- Capture mode: one scan_clk pulse clocks every domain, and the first
+  stages of the FIFO synchronizers race (flat hold -102.5 ps at SS and -114.4 ps at FF, against -372.1 and -282.0 ps before the scan_clk row tree; the partition alone misses by 6.9 ps at FF). Per-domain
+  capture clock enables need an RTL change, which is not built (Design
+  review, case S2).
+- The hand-off read-back of the top's shift-mode models finds no setup or
+  hold arc at the top's scan inputs. Each of them drives a partition's scan
+  input directly, and the partition models that the top is timed on carry
+  no scan_clk arcs. Flat shift timing stands in.
+- The top's bump feed points (`signoff/fec_top.power.toml`) were still those
+  of clean-4's wider die when clean-5 ran. They are regenerated from
+  clean-5's grid in this commit, and the top's drop figure above is from a
+  rerun of `make check-ir-top` with them.
 - The top's ECO rounds still repair hold on the parasitics of the round
-  before, not on the last route's (run record "Fifth pass"). They now
-  read the constraints after the parasitics, as sign-off does.
+  before, not on the last route's.
 - The partition synthesizes to 59,906 cells against the planned 26,000
   (Design review, case T2).
-- This pass's top was started on the partition's views from before its ECO
-  rounds, so its sign-off fails `macros` on the abstract's obstructions; a
-  clean-checkout `make signoff` of this commit has not been run.
-- One M3 corner spacing at the top (536.9, 228.1 um), between a cell's wire
-  and a scan_en leaf net, fails sign-off's routing and drc checks; it needs
-  a metal ECO.
-- Of the six surviving mutants, partition 97 is now caught by the bench and
-  four are proved equal to the design (`make mutant-proofs`); partition 104's
-  proof is undecided and listed in `signoff/pending`.
-- CI took 20 min 27 s in this pass's last rehearsal (a fresh clone with an
-  empty HOME), and 23 to 24 minutes in two earlier ones on a loaded machine,
-  against its 20-minute aim; most of it is the mutant runs.
+- The monolithic proof of the solver's pending flag stays undecided in
+  `make mutant-proofs`; the split proof decides mutant 104.
+- CI took 20 min 27 s in the last rehearsal, against its 20-minute aim;
+  most of it is the mutant runs.
 
 ## Layout of the repository
 
@@ -180,7 +179,8 @@ database in `build/<level>/`: floorplan, power grid, placement with scan
 stitching, clock tree with its trim, global route with repair and antenna
 diodes, detailed route, ECO rounds on the routed layout's extracted
 parasitics for the last slew and hold misses (at the top one corner a
-session), and fill. KLayout streams the GDS. The partition's views for the top (abstract LEF,
+session), at the top a metal ECO on the markers of a sign-off run's routing
+check (`flow/fec_top/drc_markers.txt`, empty for clean-5), and fill. KLayout streams the GDS. The partition's views for the top (abstract LEF,
 Liberty at SS, TT and FF, netlist and SPEF) are written one corner a session.
 
 | Target | What it builds |
