@@ -588,6 +588,15 @@ foreach entry $sram_clock_pins {
   # the outputs reach registers only after the memory's 240 ps clock to
   # output, so their hold is not at risk. Without such a tap within 60 um,
   # one within 120 um serves.
+  #
+  # The tap net often drives register leaves itself, or is a trim net. A
+  # BUFx4 placed at the memory's pin hung its wire on that net: in the
+  # clean-checkout run clean-5 column 5's memory buffer put 8 fF on a trim
+  # net, which slowed that trim stage from about 20 to 36 ps and made the
+  # port register below it the latest of the 528 (51.1 against 47.1 ps of
+  # spread at SS). At the top the buffer is therefore placed beside the
+  # tap's driver, so that the tap net takes only its input pin, and the
+  # buffer drives the wire to the memory.
   if {$design eq "fec_top"} {
     set tap ""
     foreach radius {60 120} {
@@ -596,6 +605,11 @@ foreach entry $sram_clock_pins {
     }
     if {$tap ne ""} {
       set feed $tap
+      foreach tap_iterm [$tap getITerms] {
+        if {[$tap_iterm isOutputSignal]} {
+          lassign [[$tap_iterm getInst] getLocation] x y
+        }
+      }
     } else {
       puts "cts: no register tap 110 to 150 ps ahead of the target near [[$iterm getInst] getName]"
     }
