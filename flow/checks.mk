@@ -79,12 +79,12 @@ CHECK_PIPE = set -o pipefail;
 
 .PHONY: check-layout check-layout-port check-faults
 .PHONY: check-hold check-hold-port check-hold-top check-slvt check-slvt-port check-slvt-top
-.PHONY: check-utilization check-clocks-port check-clocks-flat check-flat check-ir check-ir-port check-ir-top check-capture
-.PHONY: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault check-ir-fault check-capture-fault
+.PHONY: check-utilization check-clocks-port check-clocks-flat check-flat check-feed check-ir check-ir-port check-ir-top check-capture
+.PHONY: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault check-feed-fault check-ir-fault check-capture-fault
 
-check-layout: check-hold check-slvt check-utilization check-clocks-flat check-flat check-ir check-capture
+check-layout: check-hold check-slvt check-utilization check-clocks-flat check-flat check-feed check-ir check-capture
 check-layout-port: check-hold-port check-slvt-port check-utilization check-clocks-port
-check-faults: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault check-ir-fault check-capture-fault
+check-faults: check-hold-fault check-slvt-fault check-utilization-fault check-clocks-fault check-flat-fault check-feed-fault check-ir-fault check-capture-fault
 
 # Hold-buffer area by cause
 hold_check = $(CHECK_ENV) CHECK_DB=$(1) CHECK_PARASITICS=none CHECK_BLOCK_LIBS='$(2)' \
@@ -151,6 +151,21 @@ check-flat-%:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(CHECK_PIPE) $(call flat_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  2>&1 | tee $(CHECKS_BUILD)/flat/$(FLAT_LEVEL)_$(subst -,_,$*).log
+
+# Bump feed points
+# The top's feed points are committed for the sign-off command, which reads
+# them from its configuration. They follow the top's M9 straps, so a new
+# outline or grid leaves them stale: they are written again from the routed
+# top and must match the committed file.
+TOP_FEEDS ?= $(FLOW_ROOT)/signoff/fec_top.power.toml
+feed_check = ( FEED_DB=$(TOP_CHECK_DB) FEED_TOML=$(2) $(CHECK_OPENROAD) $(FLOW_SCRIPTS)/power_feed.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; echo "FAIL: feed points of fec_top could not be written"; exit 1; }; \
+  if cmp -s $(1) $(2); then echo "feed points of fec_top match its power grid"; \
+  else diff $(1) $(2) | head -8; echo "FAIL: feed points in $(notdir $(1)) differ from the power grid of fec_top (make power-feed writes them)"; exit 1; fi )
+
+check-feed:
+	mkdir -p $(CHECKS_BUILD)/fec_top
+	$(call feed_check,$(TOP_FEEDS),$(CHECKS_BUILD)/fec_top/power.toml)
 
 # Static IR drop of each level at the specification's memory powers, on
 # sign-off's power report of each level. The partition is fed where the
@@ -231,6 +246,13 @@ check-clocks-fault:
 # A least slack of 20 ns, more than any path of either mode has
 check-flat-fault:
 	$(call expect_miss,flat,TIMING_SLACK_LIMIT=20000 $(subst $(CHECKS_BUILD)/flat/,$(FAULTS_BUILD)/flat_,$(call flat_check,func,SS)),setup slack of $(FLAT_LEVEL) is .* under 20000 ps)
+
+# Feed points with one point moved
+check-feed-fault:
+	mkdir -p $(FAULTS_BUILD)
+	sed '0,/\["M9", /s/\["M9", \([0-9]*\)\./["M9", 1\1./' $(TOP_FEEDS) > $(FAULTS_BUILD)/feeds.toml
+	! cmp -s $(TOP_FEEDS) $(FAULTS_BUILD)/feeds.toml
+	$(call expect_miss,feed,$(call feed_check,$(FAULTS_BUILD)/feeds.toml,$(FAULTS_BUILD)/feed_points.toml),differ from the power grid of fec_top)
 
 # Memories drawing a hundred times the specification's power
 check-ir-fault:

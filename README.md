@@ -144,10 +144,12 @@ run record "Release 1.0" gives the details. In short:
   hold arc at the top's scan inputs. Each of them drives a partition's scan
   input directly, and the partition models that the top is timed on carry
   no scan_clk arcs. Flat shift timing stands in.
-- The top's bump feed points (`signoff/fec_top.power.toml`) were still those
-  of clean-4's wider die when clean-5 ran. They are regenerated from
-  clean-5's grid in this commit, and the top's drop figure above is from a
-  rerun of `make check-ir-top` with them.
+- The top's bump feed points (`signoff/fec_top.power.toml`) are a
+  committed file that the sign-off command reads from its configuration, so
+  no rule can rebuild it before a run. `make check-feed` (part of
+  `make check-layout`) writes them again from the routed top and fails when
+  they differ from the committed file, as they did when clean-5 started
+  with clean-4's.
 - The top's ECO rounds still repair hold on the parasitics of the round
   before, not on the last route's.
 - The partition synthesizes to 59,906 cells against the planned 26,000
