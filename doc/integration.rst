@@ -285,12 +285,19 @@ the SRAMs are estimates, because the memories have only a typical view.
 
 ``make handoff`` also reads each view back against the layout. In clean-5 the
 GDS, both abstracts, every model of the partition and the functional models
-of the top agree with the layout. The shift models of the top
-fail the read-back, because they hold no setup or hold arc at the scan inputs
-of the top. Each chain runs from its scan input straight into a partition,
-and the partition models that the top is timed on carry no scan_clk arcs, so
-no check ends there. Flat shift timing stands in for these arcs (see the open
-items).
+of the top agree with the layout. The shift models of the top failed the
+read-back there, because they held no setup or hold arc at the scan inputs.
+Each scan input drives a partition's chain directly, and the first flops of
+those chains sit behind the rx FIFO's input clock gate. The top's shift
+constraints hold ``rx_valid`` low, and OpenSTA then takes the gate's output
+as constant 0 without looking at ``SE``, so the flat top left these flops
+without a clock. The hand-off sessions now read the gates' enable pins as
+plain inputs. Written again from the views of clean-5, the shift models of
+the top carry the setup and hold arcs of all 16 scan inputs against scan_clk
+and pass the read-back at SS, TT and FF. At SS ``scan_in[0]`` must be held
+521 ps after the scan_clk edge at its pin, because scan_clk reaches the
+first flops of partition 0 through the top's row tree and the partition's
+rx root and clock gate.
 
 Resets
 ======
@@ -571,12 +578,6 @@ Open items
      - 1.2% and 1.8%
      - Tool rows. The sign-off command refuses the negative SRAM power
        offsets.
-   * - Shift models of the top
-     - No setup or hold arc at the scan inputs (clean-5)
-     - Read-back passes
-     - The partition models that the top is timed on carry no scan_clk
-       arcs. Flat shift timing stands in and is met, with setup +3,727.8 ps
-       at SS and hold +13.4 ps at SS and +4.2 ps at FF.
    * - Hold repair of the top
      - Sign-off hold +7.3 ps at FF, flat functional hold +4.2 ps
        at FF (clean-5)

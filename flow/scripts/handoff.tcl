@@ -17,6 +17,12 @@ proc step {script message} {
 # flop behind one is unclocked. The sequential libraries are therefore read
 # without the clock gates' enable condition, as the sign-off command reads
 # them.
+# OpenSTA also takes GCLK as constant 0 whenever ENA is held at 0, and never
+# looks at SE. The top's shift mode holds rx_valid low, which closes the rx
+# FIFO's input gate in every partition, so the first flops of the chains
+# there lost scan_clk although SE keeps the gate open. ENA is therefore read
+# without its clock_gate_enable_pin attribute, and only a clock held at 0
+# stops a gate. load_level refuses a gate with ENA and SE both held at 0.
 proc read_corner_libraries {corner extra} {
   global platform_dir
   if {[info commands suppress_message] ne ""} {
@@ -44,6 +50,10 @@ proc read_corner_libraries {corner extra} {
         set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
         if {!$removed} {
           error "no clock gate condition found in $lib"
+        }
+        set removed [regsub -all {\n\s*clock_gate_enable_pin : true;} $text "" text]
+        if {!$removed} {
+          error "no clock gate enable pin found in $lib"
         }
         file mkdir [setting HANDOFF_WORK]
         set out [file tempfile copy [file join [setting HANDOFF_WORK] [file tail $lib]]]
@@ -274,6 +284,12 @@ proc load_level {level mode corner} {
   split_port_clocks
   if {$level eq "fec_top"} {
     add_partition_exceptions $mode
+  }
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0" && [sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"} {
+      error "clock gate $name has ENA and SE held at 0, and would pass its clock"
+    }
   }
   read_level_parasitics $level $corner
 }
