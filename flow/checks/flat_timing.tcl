@@ -89,6 +89,22 @@ if {[llength $unannotated] > $allowed} {
   miss "[llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
 }
 
+# Clocks
+# A register whose clock pin is held constant or reached by no clock has
+# no check at all. OpenSTA counts a pin behind a gate that it takes as shut
+# as clocked, so the pins are counted one by one.
+set unclocked 0
+set unclocked_names {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1} || [get_property $pin arrival_max_rise] eq ""} {
+    incr unclocked
+    if {[llength $unclocked_names] < 5} { lappend unclocked_names [get_full_name $pin] }
+  }
+}
+if {$unclocked} {
+  miss "$unclocked register clock pins of $design have no clock in mode $mode, such as $unclocked_names"
+}
+
 # Slack
 set paths_report [output_file [setting CHECK_PATHS_REPORT]]
 close [open $paths_report w]
@@ -121,7 +137,7 @@ foreach check [setting TIMING_CHECKS] {
 }
 
 write_table [setting CHECK_REPORT] \
-  "$title ($cells cells), mode $mode, corner $corner, [llength $unannotated] loaded nets without parasitics" \
+  "$title ($cells cells), mode $mode, corner $corner, [llength $unannotated] loaded nets without parasitics, $unclocked unclocked register pins" \
   {Mode Corner Check "WNS (ps)" "TNS (ps)" Violations Result} $rows
 puts "worst paths: $paths_report"
 finish flat_timing

@@ -110,6 +110,12 @@ proc read_kit_libraries {corner} {
 # held at 1 (shift) OpenSTA then takes the conditional arc alone, so the
 # registers behind every gate get no rising clock edge and go untimed. The
 # SEQ Liberty is therefore read through a copy without that condition.
+# OpenSTA also takes GCLK as constant 0 whenever ENA is held at 0, without
+# looking at SE. The top's shift mode holds rx_valid low, which closed each
+# partition's rx FIFO input gate and left 648 flops, the first of every
+# chain among them, without scan_clk in the flat layout. ENA is therefore
+# read without its clock_gate_enable_pin attribute too, and load_design
+# refuses a gate whose ENA and SE are both held at 0.
 proc read_clock_gate_liberty {lib} {
   set channel [open [input_file $lib] rb]
   set text [read $channel]
@@ -120,6 +126,10 @@ proc read_clock_gate_liberty {lib} {
   set gates [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
   if {$gates != [regexp -all {cell \(ICG} $text]} {
     error "$lib: $gates clock gate conditions for [regexp -all {cell \(ICG} $text] clock gates"
+  }
+  set enables [regsub -all {\n\s*clock_gate_enable_pin : true;} $text {} text]
+  if {$enables != $gates} {
+    error "$lib: $enables clock gate enable pins for $gates clock gates"
   }
   set channel [file tempfile copy [file rootname [file tail $lib]]]
   puts -nonewline $channel $text
@@ -185,6 +195,12 @@ proc load_design {} {
     }
     if {$::clock_tree_built} {
       set_propagated_clock [all_clocks]
+    }
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+      set name [get_full_name $gate]
+      if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0" && [sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"} {
+        error "clock gate $name has ENA and SE held at 0, and would pass its clock"
+      }
     }
   }
 
