@@ -13,23 +13,24 @@ fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
 The block is not signed off. Each figure below names the run that made it.
-Most come from run clean-5, the release 1.0 run, which is one ``make signoff``
-from a clean checkout, and from our own checks on its layouts. The partition
-reads OPEN in sign-off, because its power and IR drop checks stop on the
-locked SRAM power offsets. Our own drop analysis stands in for them. The top
-was recorded FAIL on one clock item, the spread of its port registers at SS.
-With that item listed as pending, the top reads OPEN on it, on the same two
-tool rows and on the verdict of the partition. Routing, DRC, LVS and the
-macro views pass at both levels. The open items are listed at the end.
+The release 1.0 layouts are the partition of run clean-5, one ``make signoff``
+from a clean checkout, and the top of run top-n3, rebuilt on that partition
+from the top's clock tree stage. Most figures come from the sign-off runs and
+our own checks on those layouts. The partition reads OPEN in sign-off,
+because its power and IR drop checks stop on the locked SRAM power offsets.
+Our own drop analysis stands in for them. The top reads OPEN on the same two
+tool rows and on the verdict of the partition. Routing, DRC, LVS, clocks and
+the macro views pass at both levels. The open items are listed at the end.
 
 Placement and pins
 ==================
 
 The block is placed with its south edge towards the PCS, its north edge
 towards the mapper and its west edge towards the control fabric and the clock
-source. The pin coordinates are those of the abstract of clean-5.
+source. The pin coordinates are those of the abstracts of clean-5 and
+top-n3, which share the floorplan of clean-5.
 
-.. list-table:: Outline of clean-5
+.. list-table:: Outline of the release layouts
    :header-rows: 1
    :widths: 40 60
 
@@ -49,7 +50,7 @@ source. The pin coordinates are those of the abstract of clean-5.
    * - Edge
      - Ports
      - Order
-     - Layer in clean-5
+     - Layer
    * - South
      - ``rx_clk[i]``, ``rx_rst_n[i]``, ``rx_valid[i]``, ``rx_cw_start[i]``,
        ``rx_data[80i+79:80i]``
@@ -62,8 +63,7 @@ source. The pin coordinates are those of the abstract of clean-5.
    * - West
      - ``core_clk``, ``rst_n``, ``cfg_clk_out``, ``s_axi_*``, ``scan_clk``,
        ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - On the top strip, clear of partition 0 (y = 216.1 to 252.2 um in
-       clean-5)
+     - On the top strip, clear of partition 0 (y = 216.1 to 252.2 um)
      - M4
    * - Supply
      - ``VDD``, ``VSS``
@@ -87,36 +87,37 @@ Clocks
      - Pin
      - Frequency
      - Target at SS
-     - clean-5 at SS
+     - top-n3 at SS
    * - core_clk
      - West, in
      - 1.0625 GHz (941.176 ps)
      - Mean of 545 to 595 ps from the pin to the partition flops. Skew
        80 ps in a partition and 100 ps over the block.
-     - 695.5 to 724.2 ps over the eight partitions. Skew at most 32.1 ps
-       in a partition and 95.6 ps over the block, the cfg divider aside.
+     - 714.0 to 735.0 ps over the eight partitions. Skew at most 32.1 ps
+       in a partition and 90.0 ps over the block, the cfg divider aside.
    * - cfg_clk_out
      - West, out
      - 531.25 MHz (core_clk divided by 2)
      - cfg_clk at most 420 ps from the output cell of the divider, skew
        80 ps
-     - cfg_clk 176.8 ps, skew 14.6 ps. The edge leaves the pin 776 ps after
-       the core_clk edge at its pin.
+     - cfg_clk 177.4 ps, skew 15.0 ps. The edge left the pin 776 ps after
+       the core_clk edge at its pin in clean-5.
    * - rx_clk[i]
      - South, under partition i
      - 664.0625 MHz at 50G, 322.27 MHz at 25G
      - At most 350 ps from the pin, skew 80 ps
-     - 178.7 to 179.7 ps, skew 22.8 ps
+     - 178.8 to 179.5 ps, skew 22.8 ps
    * - scan_clk
      - West, in
      - 100 MHz, shift only
      - None
-     - 736.8 ps mean at the registers of the top
+     - 748.9 ps mean at the port registers of the top
 
 The insertion figures are the mean arrival over the flops of a domain in the
-flat layout of clean-5, from ``make check-clocks-flat``. The scan_clk figure
-and the cfg_clk_out edge (late arrival, with derate) come from the sign-off
-timing of the top in clean-5.
+flat layout of top-n3, from ``make check-clocks-flat``. The scan_clk figure
+comes from the sign-off clock check of the top in top-n3, and the
+cfg_clk_out edge (late arrival, with derate) from the sign-off timing of the
+top in clean-5.
 
 core_clk
 --------
@@ -129,9 +130,9 @@ them, are trimmed to the mean arrival of the partitions. The lane paths then
 run between registers that are clocked about together, which is what the lane
 budgets assume.
 
-In clean-5 this is still not met. The partition flops arrive at 695.5 to
-724.2 ps and the registers of the top at a mean of 681.3 ps, about 85 to
-130 ps after the 595 ps of the mapper. Chip timing on the Liberty models of
+In top-n3 this is still not met. The partition flops arrive at 714.0 to
+735.0 ps and the registers of the top at a mean of 690.6 ps, about 95 to
+140 ps after the 595 ps of the mapper. Chip timing on the Liberty models of
 the block sees the real arrival, because the models carry the clock tree
 paths. The layout aimed at 570 ps, with about 340 ps from the pin to each
 partition pin and a mean of about 230 ps inside the partition (the plan,
@@ -140,17 +141,16 @@ the trunk reaches the partition pins at about 410 to 440 ps. Each BUFx16f
 stage of the trunk takes some 35 ps at SS whatever its wire, which bounds
 how early the trunk can be.
 
-The 528 port registers of the top are meant to lie within 47.1 ps of their
-mean. In clean-5 one of them, the elastic store request register of column 5,
-lies 51.1 ps after the mean at SS (38.4 ps at TT and 30.0 ps at FF are
-within the limit). See the open items.
+The 528 port registers of the top lie within 31.6 ps of their mean at SS in
+top-n3 (25.4 ps at TT, 21.3 ps at FF), against 47.1 ps.
 
 Each elastic store memory takes its clock from a tap of the register tree
-110 to 150 ps before the tree's target, through a BUFx4 of its own beside the
-memory. The memories are thus clocked ahead of the registers that write them,
-which eases hold at their address and data pins. In the flat layout of
-clean-5 they arrive at a mean of 657.9 ps, about 21 ps ahead of the mean of
-the top's registers.
+110 to 150 ps before the tree's target, through a BUFx4 of its own placed
+beside the tap's driver, so that the tap net carries one pin and no wire.
+The memories are thus clocked ahead of the registers that write them, which
+eases hold at their address and data pins. In the flat layout of top-n3
+they arrive at a mean of 656.6 ps, about 34 ps ahead of the mean of the
+top's registers.
 
 In scan mode a clock mux beside the ``core_clk`` pin puts scan_clk on the
 core root, and core_clk must then be held low.
@@ -235,8 +235,8 @@ models. ``rst_n`` and ``rx_rst_n`` are asynchronous. They need no timing
 relation to any clock on the chip, and inside the block each is bounded by one
 period of the domain that it resets.
 
-On the partition models, the worst slack of the top in clean-5 over both
-modes is +83.5 ps for setup at SS, and +7.3 ps for hold at FF (+26.9 ps at
+On the partition models, the worst slack of the top in top-n3 over both
+modes is +77.5 ps for setup at SS, and +4.4 ps for hold at FF (+28.4 ps at
 SS).
 
 Hand-off views
@@ -283,21 +283,18 @@ instances. The SDC files serve to time the block alone, for example with the
 drivers and loads of the chip in place of the BUFx4 and 5 fF. Arcs through
 the SRAMs are estimates, because the memories have only a typical view.
 
-``make handoff`` also reads each view back against the layout. In clean-5 the
-GDS, both abstracts, every model of the partition and the functional models
-of the top agree with the layout. The shift models of the top failed the
-read-back there, because they held no setup or hold arc at the scan inputs.
-Each scan input drives a partition's chain directly, and the first flops of
-those chains sit behind the rx FIFO's input clock gate. The top's shift
-constraints hold ``rx_valid`` low, and OpenSTA then takes the gate's output
-as constant 0 without looking at ``SE``, so the flat top left these flops
-without a clock. The hand-off sessions now read the gates' enable pins as
-plain inputs. Written again from the views of clean-5, the shift models of
-the top carry the setup and hold arcs of all 16 scan inputs against scan_clk
-and pass the read-back at SS, TT and FF. At SS ``scan_in[0]`` must be held
-521 ps after the scan_clk edge at its pin, because scan_clk reaches the
-first flops of partition 0 through the top's row tree and the partition's
-rx root and clock gate.
+``make handoff`` also reads each view back against the layout. On the
+release layouts (``make handoff RUN_NAME=top-n3`` at commit 08d9874) the
+GDS, both abstracts and every model of both levels agree with the layout.
+The first flops of the top's chains sit behind the rx FIFO's input clock
+gate in each partition. The top's shift constraints hold ``rx_valid`` low,
+and OpenSTA then takes the gate's output as constant 0 without looking at
+``SE``. The hand-off sessions therefore read the gates' enable pins as plain
+inputs, and the shift models of the top carry the setup and hold arcs of all
+16 scan inputs against scan_clk. At SS ``scan_in[0]`` must be held 515.6 ps
+after the scan_clk edge at its pin (top-n3's views), because scan_clk
+reaches the first flops of partition 0 through the top's row tree and the
+partition's rx root and clock gate.
 
 Resets
 ======
@@ -372,7 +369,7 @@ Each scan flop is an SDFH, which has only a QN output, so a chain of n flops
 gives its input back after n shift cycles, inverted when n is odd. The lockup
 latches do not invert.
 
-.. list-table:: Chains of clean-5
+.. list-table:: Chains of the release layouts
    :header-rows: 1
 
    * - Chains
@@ -416,10 +413,9 @@ order of each level to ``scan_chains.txt`` in its build folder.
 To shift, hold ``scan_mode`` and ``scan_en`` at 1, ``rst_n`` and
 ``rx_rst_n`` at 1, core_clk and all rx_clk low and the functional inputs at 0,
 and clock scan_clk at up to 100 MHz. Our shift simulation drives ``scan_in``
-and strobes ``scan_out`` while scan_clk is low. On the netlists of clean-4 it
-ran 3,281 shift cycles through all 16 chains without a mismatch (run record
-"Fifth pass"). It has not been run on the netlists of clean-5, whose chains
-are 16 flops shorter.
+and strobes ``scan_out`` while scan_clk is low. On the netlists of the
+release layouts it ran 3,265 shift cycles through all 16 chains of the top
+and 1,640 through the four chains of the partition alone without a mismatch.
 
 Capture per clock domain is not built. In capture (``scan_mode`` at 1,
 ``scan_en`` at 0) scan_clk reaches the core, cfg and rx flops together
@@ -429,7 +425,7 @@ reset synchronizers then see paths of one pulse between domains, and some of
 them miss hold. No capture constraints are handed off, so only shift is
 supported (Design review, case S2).
 
-.. list-table:: Capture timing of clean-5, ``make check-capture``
+.. list-table:: Capture timing of the release layouts, ``make check-capture``
    :header-rows: 1
 
    * - Scope
@@ -449,23 +445,23 @@ supported (Design review, case S2).
      - 2
    * - fec_top on the partition models
      - SS
-     - +4,404.3
-     - +26.9
+     - +4,401.7
+     - +28.4
      - 0
    * - fec_top on the partition models
      - FF
-     - +4,509.9
-     - +7.3
+     - +4,518.9
+     - +4.4
      - 0
    * - Flat
      - SS
-     - +4,149.8
-     - -102.5
+     - +4,164.5
+     - -96.7
      - 56
    * - Flat
      - FF
-     - +4,344.3
-     - -114.4
+     - +4,350.8
+     - -109.4
      - 56
 
 Power
@@ -477,7 +473,7 @@ pad, and the VSS bumps are offset from the VDD bumps by half a pitch both
 ways. The drop analysis puts the VDD bumps at (25 + 50a, 25 + 50b) um and the
 VSS bumps at (50 + 50a, 50 + 50b) um from the block origin. Each bump feeds
 the M9 straps of its rail under its pad at four points a strap. On the die of
-clean-5 that gives 75 VDD and 56 VSS bumps. Each rail has an M9 strap every
+the release layouts that gives 75 VDD and 56 VSS bumps. Each rail has an M9 strap every
 12.5 um, so a pad covers at least one strap of its rail wherever the bump grid
 of the chip falls. The drop figures below hold for the grid above, and a chip
 grid placed otherwise needs the analysis run again on its own bump positions.
@@ -497,7 +493,7 @@ corner, with the memories at the powers of the specification. It feeds the
 partition where the straps of the top cross its pins, and the top at its
 bumps.
 
-.. list-table:: Static IR drop at 0.7 V, own analysis on the layouts of clean-5
+.. list-table:: Static IR drop at 0.7 V, own analysis on the release layouts (fec_port of clean-5, fec_top of top-n3)
    :header-rows: 1
 
    * - Level
@@ -511,19 +507,17 @@ bumps.
      - 0.70%
      - 1.2%
    * - fec_top, partitions included
-     - 187.62 mW
-     - 0.94%
+     - 187.69 mW
+     - 0.79%
      - 1.35%
      - 1.8%
 
-Even added up, the two levels stay within 1.46% on VDD and 2.05% on VSS.
+Even added up, the two levels stay within 1.31% on VDD and 2.05% on VSS.
 
-The feed points of the top were first still those of clean-4's wider die
-(68 VDD and 64 VSS bumps, one VDD row missing on the new die), and the
-analysis on them read 1.40% on VDD. They were generated again from
-clean-5's grid, and the figures above come from the analysis on the new
-feed points. The partition is fed from the layout of the top, so its
-figures stand.
+The feed points are committed for the sign-off command and written from the
+top's power grid. ``make check-feed`` writes them again from the routed top
+and fails when they differ from the committed file. On the release layout
+they match.
 
 What rests on estimates
 =======================
@@ -537,7 +531,7 @@ What rests on estimates
 * The top is signed off on the abstract and timing models of the partition.
   Our flat timing check covers the difference (see the open items).
 * The partition models that the top is timed on carry no scan_clk arcs, so
-  the shift-mode sign-off of the top in clean-5 does not see the paths from
+  the shift-mode sign-off of the top in top-n3 does not see the paths from
   the partition ``scan_clk`` pins or into the partition scan inputs. Flat
   shift timing covers them (see the open items).
 * The three SPEF corners hold the same parasitics, because the kit has one
@@ -557,36 +551,27 @@ Open items
      - Target
      - Cause and next step
    * - core_clk insertion to the partition flops
-     - 695.5 to 724.2 ps (clean-5)
+     - 714.0 to 735.0 ps (top-n3)
      - 545 to 595 ps
      - The trunk from the west pin reaches the partition pins at about 410 to
        440 ps, because each BUFx16f stage takes some 35 ps at SS whatever
        its wire, and the partition adds 283.5 ps. Three attempts are recorded
        in the run record "Sixth pass" (Design review, cases T1, L1 and L2).
-   * - Clock spread at the port registers of the top
-     - 51.1 ps at SS, 38.4 ps at TT, 30.0 ps at FF (clean-5)
-     - 47.1 ps
-     - One of the 528 registers, the elastic store request register of
-       column 5, is late. The BUFx4 that clocks the memory of that column
-       hangs on the trim chain ahead of the register's leaf with 8 fF of
-       wire, because the memories are hooked onto the tree after the trim.
-       The fix is to place each memory's buffer beside its tap, or to hook
-       the memories on before the trim.
    * - Power and static IR drop in sign-off
      - No figure. Own analysis 0.52% on VDD and 0.70% on VSS in the
-       partition, 0.94% and 1.35% at the top (clean-5)
+       partition (clean-5), 0.79% and 1.35% at the top (top-n3)
      - 1.2% and 1.8%
      - Tool rows. The sign-off command refuses the negative SRAM power
        offsets.
    * - Hold repair of the top
-     - Sign-off hold +7.3 ps at FF, flat functional hold +4.2 ps
-       at FF (clean-5)
+     - Sign-off hold +4.4 ps at FF, flat functional hold +3.6 ps
+       at FF (top-n3)
      - Met
      - The ECO rounds of the top still repair hold on the parasitics of the
        round before, not on those of the last route.
    * - Capture mode
-     - Hold -102.5 ps at SS and -114.4 ps at FF flat, -1.9 ps and
-       -6.9 ps in the partition alone (clean-5)
+     - Hold -96.7 ps at SS and -109.4 ps at FF flat, -1.9 ps and
+       -6.9 ps in the partition alone (top-n3, clean-5)
      - Capture per domain
      - The domains race at the rx FIFOs and the reset synchronizers, 56
        endpoints flat at each corner. Per-domain capture clock
@@ -597,14 +582,12 @@ Open items
      - About 26,000
      - Design review, case T2.
 
-Run clean-5 closes four items of clean-4: the core_clk skew over the block
-(95.6 ps against 100 ps), the slew at the lockup latch outputs (sign-off
-electrical checks pass at both levels), the hold buffers of the top (6.16%
-against 8%) and flat hold in shift mode (+4.2 ps at FF, where 38 output
-ports of clean-4 fell up to 26.0 ps short). The aspect of the block is now
-2.95:1.
+Run top-n3 closes the spread of the top's port registers (51.1 ps at SS in
+clean-5, 31.6 ps now, against 47.1 ps). Run clean-5 had closed four items
+of clean-4: the core_clk skew over the block, the slew at the lockup latch
+outputs, the hold buffers of the top and flat hold in shift mode.
 
-.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (clean-5)
+.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (fec_port of clean-5, fec_top of top-n3)
    :header-rows: 1
 
    * - Level
@@ -620,8 +603,8 @@ ports of clean-4 fell up to 26.0 ps short). The aspect of the block is now
      - 1.11
      - 3.39
    * - fec_top
-     - 0.29
-     - 3.67
-     - 1.76
-     - 0.43
-     - 6.16
+     - 0.32
+     - 3.60
+     - 1.74
+     - 0.49
+     - 6.14

@@ -634,7 +634,11 @@ clock-to-output delay and output cell, and a few BUFx4 make up the rest. Each el
 store's SRAM takes its clock from a register-tree net 110 to 150 ps before the
 target where one lies within 60 um (else within 120 um), else from the net
 ahead of the nearest leaf. Taps are only taken where buffers alone lie between
-them and the root, never behind a clock gate. With its BUFx4 and pin wire the
+them and the root, never behind a clock gate. The memory's BUFx4 stands
+beside the tap's driver and drives the wire to the memory, so that the tap net
+takes one pin and no wire. Placed beside the memory, it hung its wire on a trim
+net in run clean-5 and made the port register below that net the latest of the
+528 (51.1 ps from their mean at SS against 47.1 ps). With its BUFx4 and pin wire the
 memory is then clocked about 50 ps ahead of the registers that write it, so
 that its 50 ps hold time at the address and data pins is met without hold
 buffers. Writes into the memory had over 400 ps of setup slack at SS and the

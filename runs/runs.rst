@@ -298,6 +298,15 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck)
      - 3,269 standard cells (23,002 cells)
+   * - top-n3 (clean-5's partition; top rebuilt from its tree stage, memory clock buffers beside their taps; release 1.0)
+     - fec_top
+     - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
+     - +77.5
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,270 standard cells (22,995 cells)
 
 Records:
 
@@ -340,8 +349,12 @@ Records:
   loaded machine, and in 20 min 27 s after the mutant tests.
 * "Release 1.0": run clean-5, one ``make signoff`` from a fresh clone with
   an empty HOME, the elastic store memories clocked ahead of their writers,
-  the scan_clk row tree, the metal ECO stage, the split proof that decides
-  partition mutant 104, and the hand-off views of clean-5.
+  the scan_clk row tree, the metal ECO stage and the split proof that
+  decides partition mutant 104; then run top-n3, the top rebuilt from its
+  tree stage with each memory's clock buffer beside its tap, which closes
+  the port register spread, the clock gate reading that had left 648 flops
+  untimed in our own shift checks, the release runs of both levels and the
+  hand-off views of the release layouts.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.
