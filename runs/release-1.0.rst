@@ -115,7 +115,10 @@ Sign-off
      - 29 of 30, 18 of 20
      - 29 of 30, 19 of 20
 
-The top's first recorded sign-off run on top-n3 (at 99fc2d5) read FAIL on
+A first pair of top runs (sign-off and release) at 2454c26 was stopped after
+22 minutes, once ``clocks`` reported that nothing failed under the pending
+row of the port register spread ("remove the row"); the row was then
+removed. The top's first recorded sign-off run on top-n3 (at 99fc2d5) read FAIL on
 ``levels`` alone: the partition's release run had been written under
 ``build/signoff`` beside the partition's own run, and ``levels`` read its
 FAIL. With the release run moved out of that folder, ``--only levels`` read
