@@ -162,9 +162,10 @@ run record "Release 1.0" gives the details. In short:
   (Design review, case T2).
 - The monolithic proof of the solver's pending flag stays undecided in
   `make mutant-proofs`; the split proof decides mutant 104.
-- CI passed in 23 min 52 s on the last landed commit before this release
-  (20 min 27 s in the last rehearsal on an idle machine), against its
-  20-minute aim; most of it is the mutant runs.
+- CI passed in 23 min 52 s on the last landed commit before this release,
+  and a rehearsal of `.ci/run` on a fresh clone of the release record's
+  commit with an empty HOME passed in 19 min 25 s on an idle machine,
+  against the 20-minute aim; most of it is the mutant runs.
 
 ## Layout of the repository
 
