@@ -80,12 +80,14 @@ ci-layout:
 # itself: the partition's ECO rounds peak at 24 GB, and one was killed for
 # memory beside other runs.
 SIGNOFF_JOBS ?= 8
+# Own checks side by side: three flat sessions of the top take about 15 GB
+CHECK_JOBS ?= 3
 .PHONY: signoff signoff-port signoff-top signoff-checks handoff
 signoff:
 	rc=0; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=6 signoff-port $(TOP_DIR)/final.gds || rc=1; \
 	if [ -e $(TOP_DIR)/final.gds ]; then $(MAKE) signoff-top || rc=1; else rc=1; fi; \
-	$(MAKE) -k signoff-checks || rc=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-checks || rc=1; \
 	echo "make signoff: exit $$rc"; exit $$rc
 
 signoff-port: $(PORT_DIR)/final.gds views-port

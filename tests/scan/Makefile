@@ -86,11 +86,13 @@ $(PORT_CHAINS) $(TOP_CHAINS) $(PORT_DB) $(TOP_DB) $(filter-out $(BUILD)/%,$(PORT
 
 # read_liberty skips the clock gates, whose state table it cannot model, and
 # kit_cells.v holds them instead
+# Both levels' runs may write the models at once, each through a file of its own
 $(CELLS):
 	@mkdir -p $(@D)
 	@[ $(words $(LIBERTY)) -eq 10 ] || { echo "ERROR kit Liberty not found under $(LIB_DIR)"; echo "SCAN FAIL"; exit 1; }
-	yosys -q -l $(@D)/yosys.log -p '$(foreach lib,$(LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp'
-	@mv $@.tmp $@
+	tmp=$@.$$$$.tmp; \
+	yosys -q -l $$tmp.log -p '$(foreach lib,$(LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr '$$tmp \
+	  && mv -f $$tmp $@
 
 # Netlists from the databases
 # They are written on every run and replaced only when they differ, because
