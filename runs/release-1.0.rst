@@ -82,7 +82,8 @@ Sign-off
      - fec_port (clean-5)
      - fec_top (top-n3)
    * - Verdict as recorded
-     - OPEN, 25 passed; open: power, ir (tool rows)
+     - OPEN, 26 passed at ee4a531 (25 in clean-5's run at 62507fa, same
+       figures); open: power, ir (tool rows)
      - OPEN, 26 passed (run top-n3-2); open: power, ir (tool rows), levels (the partition is OPEN)
    * - ``signoff run --release``
      - FAIL, 27 passed; refused: power, ir
@@ -124,6 +125,10 @@ removed. The top's first recorded sign-off run on top-n3 (at 99fc2d5) read FAIL 
 FAIL. With the release run moved out of that folder, ``--only levels`` read
 OPEN, and the top was judged again in full (run top-n3-2 above). Both runs
 were recorded, and ``runs/signoff.csv`` holds the figures that both wrote.
+
+The partition was judged again with ``--record`` at commit ee4a531. It reads
+OPEN with the figures of clean-5's own run (setup +37.0 ps, hold +4.5 ps),
+and ``runs/signoff.csv`` is unchanged by it.
 
 The release runs refuse exactly the open items: at both levels the power
 and ir checks, which stop on the locked memory power offsets, and at the
@@ -278,7 +283,8 @@ Sign-off (clean-5)
      - fec_port
      - fec_top
    * - Verdict as recorded
-     - OPEN, 25 passed; open: power, ir (tool rows)
+     - OPEN, 26 passed at ee4a531 (25 in clean-5's run at 62507fa, same
+       figures); open: power, ir (tool rows)
      - FAIL, 24 passed; failed: clocks; open: power, ir, levels
    * - Verdict with the new pending row (``--only clocks,levels``)
      - 

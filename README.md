@@ -31,9 +31,10 @@ at commit c651f4e. The hand-off views were written by
 `signoff/pending` only. A `make signoff` from a clean checkout of the
 release commit has not been run yet. Neither level reads SIGNOFF PASS:
 
-- `fec_port` reads **OPEN**: 25 checks pass, and power and ir are open
-  because the sign-off command stops on the locked SRAM power offsets (tool
-  rows; our own drop analysis stands in).
+- `fec_port` reads **OPEN**: 26 checks pass in its recorded run at commit
+  ee4a531 (25 in clean-5's own run, with the same figures), and power and
+  ir are open because the sign-off command stops on the locked SRAM power
+  offsets (tool rows; our own drop analysis stands in).
 - `fec_top` reads **OPEN** in the recorded run top-n3-2: 26 checks pass,
   `clocks`, `routing`, `drc`, `lvs` and `macros` included, and power, ir
   (the same tool rows) and `levels` (the partition is OPEN) are open.
