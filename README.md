@@ -27,8 +27,9 @@ the partition of run clean-5, one `make signoff` from a fresh clone of commit
 and the top of run top-n3, built on that partition from the top's tree stage
 at commit c651f4e. The hand-off views were written by
 `make handoff RUN_NAME=top-n3` at the release commit and name it
-(08d9874063f1); the later commits change records, documents and
-`signoff/pending` only. A `make signoff` from a clean checkout of the
+(08d9874063f1). The later commits change records, documents and
+`signoff/pending`, and let `make signoff` run its own checks three at a
+time (ee4a531); none of them changes a layout, a view or a check. A `make signoff` from a clean checkout of the
 release commit has not been run yet. Neither level reads SIGNOFF PASS:
 
 - `fec_port` reads **OPEN**: 26 checks pass in its recorded run at commit
