@@ -13,9 +13,11 @@ fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
 The block is not signed off. Each figure below names the run that made it.
-The release 1.0 layouts are the partition of run clean-5, one ``make signoff``
-from a clean checkout, and the top of run top-n3, rebuilt on that partition
-from the top's clock tree stage. Most figures come from the sign-off runs and
+The release 1.0 layouts are those of run clean-6, one ``make signoff`` from a
+clean checkout of the release commit. They are identical to the layouts of two
+earlier runs, the partition of run clean-5 and the top of run top-n3, on which
+many of the figures below were first taken; clean-6's sign-off runs and own
+checks give the same figures. Most figures come from the sign-off runs and
 our own checks on those layouts. The partition reads OPEN in sign-off,
 because its power and IR drop checks stop on the locked SRAM power offsets.
 Our own drop analysis stands in for them. The top reads OPEN on the same two
@@ -282,9 +284,13 @@ the partition, and the SPEF of the partition under each of the eight
 instances. The SDC files serve to time the block alone, for example with the
 drivers and loads of the chip in place of the BUFx4 and 5 fF. Arcs through
 the SRAMs are estimates, because the memories have only a typical view.
+The reset inputs (``rst_n``, and ``rx_rst_n`` in the partition) reach several
+clocks, and each model relates their arcs to one of them, which the model
+writer picks differently from run to run. Time those inputs with the netlist,
+SPEF and SDC views.
 
 ``make handoff`` also reads each view back against the layout. On the
-release layouts (``make handoff RUN_NAME=top-n3`` at commit 08d9874) the
+release layouts (``make handoff RUN_NAME=clean-6`` at commit f3e4d7c) the
 GDS, both abstracts and every model of both levels agree with the layout.
 The first flops of the top's chains sit behind the rx FIFO's input clock
 gate in each partition. The top's shift constraints hold ``rx_valid`` low,

@@ -1,27 +1,104 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 08d9874. Its partition is that of run clean-5, one
-``make signoff`` from a fresh clone of commit 62507fa with an empty HOME,
-started at 11:23. No source that the partition's stages read has changed
-since then. Its top is that of run top-n3: clean-5's build folder carried
-on at commit c651f4e, where the top's tree stage changed, so the top was
-built again from that stage on (5_cts to GDS, 17:18 to 18:46) while every
-partition stage and the top's synthesis, floorplan, grid and placement
-stayed as clean-5 built them. The partition's content stamp of the tree
-script was rewritten to the new content with its old date, since the change
-touches only the top's branch of that script; a clean checkout rebuilds the
-partition from it.
+Release 1.0 is commit f3e4d7c. Its layouts are those of run clean-6, one
+``make signoff`` from a fresh clone of that commit with an empty HOME,
+started at 22:22 and finished at 04:41 (6 h 18 min). Every database
+that clean-6 wrote, from synthesis to the final database of each level, is
+identical byte for byte to those of the two runs on which the release was
+first judged: the partition of run clean-5 (a clean checkout of 62507fa)
+and the top of run top-n3 (clean-5's build folder carried on from the top's
+tree stage at commit c651f4e). The GDS files and the partition's SPEF
+differ only in their time stamps. clean-6 therefore shows that a clean
+checkout rebuilds the release layouts, and its sign-off runs and own checks
+read the figures that clean-5 and top-n3 gave.
 
-A ``make signoff`` from a clean checkout of the release commit has not been
-run. On the release layouts, the partition's release run ran at commit
-c651f4e, the hand-off views at 08d9874, and the top's sign-off and release
-runs and our own checks at 99fc2d5. Those commits differ in our check and
-hand-off scripts and in ``signoff/pending``, and not in what the sign-off
-command reads for the partition.
+Commits after f3e4d7c change this record, the README, the integration
+notes and ``signoff/pending`` (the pending rows name clean-6); none of them
+changes a layout, a view or a check.
+
+Run clean-6
+-----------
+
+.. list-table:: Stages of clean-6 (four threads, eight in detailed routing and the partition's ECO rounds)
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+   * - Partition synthesis, floorplan, grid, placement, clock tree, global route
+     - 22:34
+   * - Partition detailed route
+     - 23:17
+   * - Partition ECO rounds (two functional, one shift), views
+     - 01:24
+   * - Partition sign-off (``-j 6``, beside the top's stages)
+     - 01:47
+   * - Top from synthesis to GDS
+     - 03:08
+   * - Top sign-off
+     - 04:02
+   * - Own checks (``make -j 3``), scan simulations
+     - 04:41
+
+The run shared the machine with trial runs of other work for its first
+four hours, so its stages took longer than clean-5's (the partition's ECO
+rounds 50 and 48 minutes against 41 and 39). The results do not depend on
+that, since every stage runs at a fixed thread count; the databases are
+identical to clean-5's and top-n3's, as above.
+
+The sign-off command's last lines:
+
+::
+
+   SIGNOFF OPEN fec_port (not signed off): 26 passed; open: power, ir;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fec_top (not signed off): 26 passed; open: power, ir, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels retried the tool rows of power and ir, and the command stopped
+on the locked memory power offsets with the same message as before:
+
+::
+
+   power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+``make handoff RUN_NAME=clean-6`` ran from a second clean checkout of
+f3e4d7c whose build folder is clean-6's, so that the views name the commit
+without the "-dirty" suffix that the sign-off command's ``--record`` gives
+the run's own checkout. It ran from 03:09, when the top's GDS was
+written, to 04:24, beside the top's sign-off and the own checks; one of its
+model sessions was stopped once for memory at 03:23 and the target was run
+again. Every view of both levels was written, and every read-back passes,
+with the same summary as on top-n3's views:
+
+::
+
+   fec_top model read back, mode shift, corner SS: 0 misses
+   | setup | 32   | 0.00  | 1.0 |
+   | hold  | 32   | 0.00  | 1.0 |
+
+The netlists, abstracts and SDC files equal top-n3's views apart from the
+run and commit that they name. The Liberty models differ in the arcs of
+the reset inputs alone (``rst_n``, and ``rx_rst_n`` in the partition): the
+model writer relates each of those arcs to one of the several clocks that
+the input reaches, and the clock that it picks differs between the two
+runs (for example ``rx_clk[0]`` in top-n3's fast model of the top against
+``rx_clk[4]`` in clean-6's, and ``scan_clk`` against ``core_clk`` in the
+partition's shift arcs), with values that follow the clock. Each model
+therefore carries one of the reset input's relations, not all of them.
+
+The layout pictures drawn from clean-6's final databases are identical to
+those of clean-5 and top-n3, file for file.
+
+The release runs (``signoff run --release``) were not repeated on clean-6.
+They ran on the same layouts (the partition at commit c651f4e, the top at
+99fc2d5), with the result given under "Sign-off" below.
 
 Changes since clean-5
 ---------------------
+
+These changes were first built in run top-n3 and are part of the release
+commit, so clean-6 built them from the start.
 
 Each elastic store memory's clock buffer now sits beside the driver of its
 tap instead of beside the memory's pin. In clean-5 column 5's memory buffer
@@ -75,16 +152,20 @@ The top's pending row for the port register spread is removed.
 Sign-off
 --------
 
+The figures below are those of clean-6's sign-off runs. The earlier runs
+on the same layouts (clean-5's partition, recorded again at ee4a531, and
+top-n3's top, run top-n3-2) read the same figures, and the release runs
+were made on those layouts.
+
 .. list-table:: Sign-off of the release layouts (signoff 1.6d)
    :header-rows: 1
 
    * - Figure
-     - fec_port (clean-5)
-     - fec_top (top-n3)
-   * - Verdict as recorded
-     - OPEN, 26 passed at ee4a531 (25 in clean-5's run at 62507fa, same
-       figures); open: power, ir (tool rows)
-     - OPEN, 26 passed (run top-n3-2); open: power, ir (tool rows), levels (the partition is OPEN)
+     - fec_port
+     - fec_top
+   * - Verdict in clean-6
+     - OPEN, 26 passed; open: power, ir (tool rows)
+     - OPEN, 26 passed; open: power, ir (tool rows), levels (the partition is OPEN)
    * - ``signoff run --release``
      - FAIL, 27 passed; refused: power, ir
      - FAIL, 27 passed; refused: power, ir, levels
@@ -145,7 +226,7 @@ lines:
 Own checks
 ----------
 
-.. list-table:: Own checks on the release layouts (fec_port of clean-5, fec_top and the flat layout of top-n3)
+.. list-table:: Own checks of clean-6 (its own-check phase; every report equals top-n3's)
    :header-rows: 1
 
    * - Check
@@ -191,11 +272,11 @@ Own checks
    * - Function checks (``make checks``)
      - latency, four-state reset run, input FIFO proof and its planted fault
      - pass
-   * - Checks fed a bad input (``make check-faults``)
+   * - Checks fed a bad input (``make check-faults``, on top-n3; not part of ``make signoff``)
      - hold, SLVT, utilization, clocks, flat timing, feed points, drop and
        capture, each fed its bad input, fail with the planted miss
      - pass
-   * - Hand-off views read back (``make handoff RUN_NAME=top-n3``)
+   * - Hand-off views read back (``make handoff RUN_NAME=clean-6``)
      - LEF, GDS and every model of both levels at three corners in both
        modes; the top's shift models compare 32 setup and 32 hold arcs each
      - pass
@@ -204,8 +285,8 @@ Own checks
    :header-rows: 1
 
    * - Cause
-     - fec_port of clean-5 (8,702.9 um2)
-     - fec_top of top-n3 (3,270.4 um2)
+     - fec_port (8,702.9 um2)
+     - fec_top (3,270.4 um2)
    * - macro pin
      - 0.27
      - 3.60
@@ -225,8 +306,8 @@ Own checks
 The top's hold repair inserted 2,159 buffers at the tree stage, and 280 and
 318 in the two FF rounds on the routed layout (clean-5: 2,126, 288 and 350).
 
-Hand-off views
---------------
+Hand-off views of top-n3
+------------------------
 
 ``make handoff RUN_NAME=top-n3`` ran on the release layouts at commit
 08d9874. Every view names run top-n3 and commit 08d9874063f1: GDS, LEF,
@@ -538,13 +619,20 @@ empty HOME passed in 19 min 25 s on an otherwise idle machine.
 What was not done
 -----------------
 
-- A ``make signoff`` from a clean checkout of the release commit. It takes
-  about five and a half hours alone, own checks included, and was not
-  started in this session beside the top's rebuild.
 - The core_clk window stays at 714.0 to 735.0 ps after the three attempts
   of the sixth pass.
 - Capture-mode races: the RTL's per-domain capture clock enables are not
   built.
 - The top's hold repair on the last route's parasitics (2f).
-- The sign-off command's shift timing of the top was not examined for the
-  clock gate reading that hid 648 flops from our own checks.
+- ``make check-faults`` is not part of ``make signoff`` and did not run in
+  clean-6; it ran on the same layouts before (see the own checks above).
+- The reset inputs' arcs in the Liberty models relate to one of the clocks
+  that each input reaches, picked differently from run to run (see
+  "Run clean-6").
+
+The sign-off command's shift timing of the top does not see the 648 flops
+that the clock gate reading had hidden from our own checks: they lie inside
+the partitions, which the top's run reads as timing models, and its
+``constrained`` check reads no register clock pin without a clock in shift
+mode. The partition's own run times them, since ``rx_valid`` is a free
+input in its shift constraints, and so does our flat shift check.

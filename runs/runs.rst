@@ -280,7 +280,7 @@ run on that layout.
      - 0
      - 1 (router and deck: one M3 corner spacing)
      - 3,426 standard cells (25,081 cells)
-   * - clean-5 (``make signoff``, fresh clone, one go; release 1.0)
+   * - clean-5 (``make signoff``, fresh clone, one go)
      - fec_port
      - sign-off (OPEN: power and ir stopped by the tool)
      - +37.0
@@ -298,7 +298,25 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck)
      - 3,269 standard cells (23,002 cells)
-   * - top-n3 (clean-5's partition; top rebuilt from its tree stage, memory clock buffers beside their taps; release 1.0)
+   * - top-n3 (clean-5's partition; top rebuilt from its tree stage, memory clock buffers beside their taps)
+     - fec_top
+     - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
+     - +77.5
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,270 standard cells (22,995 cells)
+   * - clean-6 (``make signoff``, fresh clone of f3e4d7c, one go; release 1.0; databases identical to clean-5 and top-n3)
+     - fec_port
+     - sign-off (OPEN: power and ir stopped by the tool)
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,703 standard cells (61,752 cells)
+   * - clean-6
      - fec_top
      - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
      - +77.5
@@ -354,7 +372,10 @@ Records:
   tree stage with each memory's clock buffer beside its tap, which closes
   the port register spread, the clock gate reading that had left 648 flops
   untimed in our own shift checks, the release runs of both levels and the
-  hand-off views of the release layouts.
+  hand-off views of the release layouts; then run clean-6, one
+  ``make signoff`` from a fresh clone of the release commit, whose databases
+  are identical to those of clean-5 and top-n3, and the hand-off views
+  written from it.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.
