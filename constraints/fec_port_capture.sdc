@@ -3,11 +3,20 @@
 source [file join [file dirname [info script]] port_budget.tcl]
 set_units -time ps -capacitance fF
 
+# Capture group
+# The top pulses one group of domains a pattern: the core group through
+# the partition's core_clk pin, or the rx group through its scan_clk pin,
+# which the rx root mux selects in scan mode. CAPTURE_GROUP names the group
+# that a session times, and the other pin is held low.
+set capture_pins {core core_clk rx scan_clk}
+if {![info exists ::env(CAPTURE_GROUP)] || ![dict exists $capture_pins $::env(CAPTURE_GROUP)]} {
+  error "CAPTURE_GROUP must name one of the capture groups [dict keys $capture_pins]"
+}
+set capture_group $::env(CAPTURE_GROUP)
+
 # Clocks
-# As in shift, core_clk carries scan_clk from the top's clock mux and the rx
-# root mux selects the scan_clk port, so one tester pulse clocks both domains.
 set scan_period 10000
-create_clock -name scan_clk -period $scan_period [get_ports {scan_clk core_clk}]
+create_clock -name scan_clk -period $scan_period [get_ports [dict get $capture_pins $capture_group]]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
@@ -18,6 +27,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The rx root mux deselects the line clock, which is held low
 set_case_analysis 0 [get_ports rx_clk]
+# The group left out gets no pulse
+dict for {group pin} $capture_pins {
+  if {$group ne $capture_group} {
+    set_case_analysis 0 [get_ports $pin]
+  }
+}
 
 # Neighbors abut the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -31,8 +46,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Core interface
-# The configuration inputs leave registers of the top, which the same pulse
-# clocks, so they keep the functional split of the period.
+# The configuration inputs leave core registers of the top, which a core
+# capture pulses with the partition's core flops, so they keep the
+# functional split of the period. In an rx capture they reach no clocked
+# register.
 set scan_clock [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_clock -max [budget 0.50 $scan_period] [get_ports cfg_*]
 set_input_delay {*}$scan_clock -min 0 [get_ports cfg_*]

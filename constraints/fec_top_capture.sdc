@@ -3,9 +3,21 @@
 source [file join [file dirname [info script]] port_budget.tcl]
 set_units -time ps -capacitance fF
 
+# Capture group
+# A pattern pulses one group of domains, chosen by its select on a scan
+# input: core (scan_in[0]: the top's core domain and every partition's core
+# domain), cfg (scan_in[1]: the cfg domain and cfg_clk_out) or rx
+# (scan_in[2]: the rx domains of all eight partitions). CAPTURE_GROUP names
+# the group that a session times, and each group is timed alone.
+set capture_selects {core 0 cfg 1 rx 2}
+if {![info exists ::env(CAPTURE_GROUP)] || ![dict exists $capture_selects $::env(CAPTURE_GROUP)]} {
+  error "CAPTURE_GROUP must name one of the capture groups [dict keys $capture_selects]"
+}
+set capture_group $::env(CAPTURE_GROUP)
+
 # Clocks
-# As in shift, clock_ctrl puts scan_clk on core_clk and cfg_clk and each
-# partition's rx root mux selects it, so one tester pulse clocks every domain.
+# scan_clk reaches the selected group through its capture gate in
+# clock_ctrl. The other two gates stay shut for the pulse.
 set scan_period 10000
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -18,6 +30,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The clock muxes deselect the functional clocks, which are held low
 set_case_analysis 0 [get_ports {core_clk rx_clk*}]
+# The tester holds the selects for the whole capture cycle
+dict for {group bit} $capture_selects {
+  set_case_analysis [expr {$group eq $capture_group}] [get_ports "scan_in\[$bit\]"]
+}
 
 # Neighbors abut the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -31,16 +47,26 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Forwarded clock
-# cfg_clk_out carries scan_clk in this mode, as a clock at its pin. It also
-# reaches the port as data, which a zero output delay keeps constrained.
-create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports cfg_clk_out]
-set_output_delay -clock scan_clk 0 [get_ports cfg_clk_out]
+# In a cfg capture cfg_clk_out carries the pulse, as a clock at its pin. It
+# also reaches the port as data, which a zero output delay keeps
+# constrained. In the other groups the port stays low.
+if {$capture_group eq "cfg"} {
+  create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports cfg_clk_out]
+  set_output_delay -clock scan_clk 0 [get_ports cfg_clk_out]
+}
 
 # Tester inputs
 # The pattern sets every input by 40% of the period and holds it until 40%
-# after the capture pulse. The resets reach every synchronous reset through
-# the scan-mode bypass of the synchronizers.
-set scan_clock [at_mean_arrival scan_clk]
+# after the capture pulse. The selects among the scan inputs are constants
+# here. The resets reach every synchronous reset through the scan-mode
+# bypass of the synchronizers. An rx pulse reaches no register of the top,
+# only the partitions' scan_clk pins, so in that group the budgets count
+# from the scan_clk pin.
+if {$capture_group eq "rx"} {
+  set scan_clock [list -clock scan_clk]
+} else {
+  set scan_clock [at_mean_arrival scan_clk]
+}
 set held_inputs [get_ports {rx_data* rx_cw_start* rx_valid* lane_ready* s_axi_* rst_n rx_rst_n* scan_in*} \
   -filter "direction == input"]
 set_input_delay {*}$scan_clock -max [budget 0.40 $scan_period] $held_inputs

@@ -120,7 +120,8 @@
    "+test=axi",
    "+test=errors",
    "+test=syndromes",
-   "+test=scan_reset"
+   "+test=scan_reset",
+   "+test=scan_capture"
   ],
   "timescale": "1ps/1fs"
  },

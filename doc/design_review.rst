@@ -103,10 +103,14 @@ specification, and no target was relaxed. Nothing was run for the review.
        trees of different insertion, and neither timed mode covers it, so
        capture-mode hold is unchecked.
      - serious
-     - Open. The capture configuration is timed for hold at SS and FF in the
-       flat timing check. Per-domain capture clock enables are still to be
-       built.
-     - The flat timing check in capture mode
+     - A capture clock gate on each scan leg in ``clock_ctrl`` (core root
+       mux, cfg root mux, the partitions' ``scan_clk`` pins) with its select
+       on ``scan_in[0]``, ``[1]`` or ``[2]``, so that a pattern pulses one
+       group of domains and no crossing launches and captures on one pulse.
+       Capture is timed for each group alone.
+     - ``make check-capture`` (each group at SS and FF, each level and flat),
+       the capture assertions in ``clock_ctrl``, test=scan_capture and the
+       capture test of ``make scan-top``
    * - S3
      - Latching rate and bypass at each codeword's first row contradicts the
        restart rule and lets a bypassed codeword overtake a corrected one.

@@ -188,9 +188,12 @@ inside the partition. The 25G rate is covered by the 50G timing. The clock
 reaches the partition pin on a plain wire of a few microns. The top has no
 register on rx_clk, so the rx budgets count from the ``rx_clk`` pin.
 
-scan_clk is the tester clock, for shift only. Outside scan mode it must be
-held low, with ``scan_mode`` and ``scan_en`` at 0. The eight partitions'
-``scan_clk`` pins are fed by a row tree built like the core_clk trunk, with
+scan_clk is the tester clock, for shift and capture. Outside scan mode it
+must be held low, with ``scan_mode``, ``scan_en`` and ``scan_in`` at 0. Three
+capture clock gates beside the ``scan_clk`` pin take it to the core root mux,
+the cfg root mux and the partitions (see the section Scan below). The eight
+partitions' ``scan_clk`` pins are fed from the rx gate by a row tree built like
+the core_clk trunk, with
 the same levels and wires to every pin. On placement estimates each pin sees
 about 40 ps of slew at SS, where a single net from the west end had given the
 far pins over a nanosecond.
@@ -198,8 +201,8 @@ far pins over a nanosecond.
 Constraints and models
 ======================
 
-Two modes are defined, ``func`` and ``shift``. There is no capture mode (see
-the section Scan below).
+Two modes are handed off, ``func`` and ``shift``. Capture is timed by our own
+check, one group at a time (see the section Scan below).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -212,7 +215,7 @@ the section Scan below).
    * - func
      - core_clk, cfg_clk (generated on the buffer after the divider),
        cfg_clk_out (generated on its pin), rx_clk_0 to rx_clk_7
-     - ``scan_mode``, ``scan_en`` and ``scan_clk`` at 0
+     - ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in[2:0]`` at 0
      - rx ports 45% in, ``lane_ready`` 50% in, ``lane_data`` and
        ``lane_valid`` 40% out, ``s_axi_*`` 55% in and out. Scan ports are not
        timed.
@@ -423,52 +426,108 @@ and strobes ``scan_out`` while scan_clk is low. On the netlists of the
 release layouts it ran 3,265 shift cycles through all 16 chains of the top
 and 1,640 through the four chains of the partition alone without a mismatch.
 
-Capture per clock domain is not built. In capture (``scan_mode`` at 1,
-``scan_en`` at 0) scan_clk reaches the core, cfg and rx flops together
-through trees of different insertion, and the design cannot pulse one domain
-at a time. The input and synchronizer registers of the rx FIFOs and the
-reset synchronizers then see paths of one pulse between domains, and some of
-them miss hold. No capture constraints are handed off, so only shift is
-supported (Design review, case S2).
+In capture (``scan_mode`` at 1, ``scan_en`` at 0) a scan_clk pulse reaches one
+group of clock domains, chosen by ``scan_in[0]`` (core), ``scan_in[1]`` (cfg)
+or ``scan_in[2]`` (rx). Each select opens a capture clock gate in
+``clock_ctrl``. The tester sets the selects with the other inputs, by 40% of
+the period, holds them until 40% of the period after the pulse, and raises
+exactly one of them in each pattern. All three at 0 give no capture pulse,
+and a pattern that raises two or more is not supported. In shift the gates
+are open and the three inputs are chain inputs like the others. The
+interface specification lists the groups, and the plan's section Scan gives
+the tester timing.
 
-.. list-table:: Capture timing of the release layouts, ``make check-capture``
+Capture is not a handed-off mode. ``make check-capture`` times each group
+alone for setup and hold at SS and FF, on the partition alone, on the top
+with the partition models and flat, with ``CAPTURE_GROUP`` naming the group
+in the capture constraints of each level.
+
+.. list-table:: Capture timing by group, ``make check-capture``
    :header-rows: 1
 
    * - Scope
+     - Group
      - Corner
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Hold misses
    * - fec_port alone
+     - core
      - SS
-     - +3,493.2
-     - -1.9
-     - 1
+     - +3,492.9
+     - +13.4
+     - 0
    * - fec_port alone
+     - core
      - FF
-     - +3,584.1
-     - -6.9
-     - 2
-   * - fec_top on the partition models
-     - SS
-     - +4,401.7
-     - +28.4
+     - +3,584.4
+     - +4.5
      - 0
-   * - fec_top on the partition models
+   * - fec_port alone
+     - rx
+     - SS
+     - +4,635.1
+     - +28.8
+     - 0
+   * - fec_port alone
+     - rx
      - FF
-     - +4,518.9
-     - +4.4
+     - +4,668.3
+     - +8.8
+     - 0
+
+The partition figures are those of the release partition. With both of its
+pins pulsed at once it had missed capture hold by 1.9 ps at SS and 6.9 ps at
+FF, and the flat layout by up to 96.7 ps at SS and 109.4 ps at FF (Design
+review, case S2).
+
+The top with the gates has not been routed yet. A first trial took it
+through its clock tree and global route on the release partition, and its
+figures below rest on wires estimated from the global route, so they are
+estimates. No synchronizer first stage misses in any group. The misses of the
+core group at FF lie between core flops of the top (the cfg_clk divider into
+its chain neighbour's scan input, the elastic-store registers into their
+memories). The layout has not been through the ECO rounds after routing,
+which repair hold at FF, and in the functional mode it still misses hold by
+60.4 ps at FF.
+
+.. list-table:: Capture timing of the trial top at global route (estimates)
+   :header-rows: 1
+
+   * - Scope
+     - Group
+     - Hold WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold misses at FF
+   * - fec_top on the partition models
+     - core
+     - +18.4
+     - -46.9
+     - 34
+   * - fec_top on the partition models
+     - cfg
+     - +28.1
+     - +6.9
      - 0
    * - Flat
-     - SS
-     - +4,164.5
-     - -96.7
-     - 56
+     - core
+     - +5.5
+     - -46.5
+     - 55
    * - Flat
-     - FF
-     - +4,350.8
-     - -109.4
-     - 56
+     - cfg
+     - +28.1
+     - +6.9
+     - 0
+   * - Flat
+     - rx
+     - +32.8
+     - +7.1
+     - 0
+
+Setup has over 4.3 ns of slack in every group. In an rx capture the pulse
+reaches no register of the top, so the top on the models has only the paths
+from its inputs to its outputs there.
 
 Power
 =====

@@ -162,7 +162,7 @@ the clock period, in the ``func`` mode unless stated.
      - 16
      - scan_clk
      - input 50%, shift mode
-     - Chain inputs
+     - Chain inputs. In capture, bits 0 to 2 select the capture groups (below)
    * - ``scan_out``
      - out
      - 16
@@ -171,6 +171,29 @@ the clock period, in the ``func`` mode unless stated.
      - Chain outputs
 
 AXI4-Lite has no AxPROT ports here, because protection is not used.
+
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) the first three scan inputs
+choose the clock domains that a scan_clk pulse reaches. The tester sets them by
+40% of the period and holds them until 40% of the period after the pulse, and a
+pattern raises exactly one of them. With all three at 0 the pulse reaches no
+flop. In shift they are chain inputs like the others, and outside scan mode
+they are held at 0.
+
+.. list-table:: Capture selects
+   :header-rows: 1
+
+   * - Input
+     - Group
+     - Flops pulsed when it is 1
+   * - ``scan_in[0]``
+     - core
+     - core_clk flops of the top and of every partition
+   * - ``scan_in[1]``
+     - cfg
+     - cfg_clk flops, and ``cfg_clk_out`` carries the pulse
+   * - ``scan_in[2]``
+     - rx
+     - rx flops of every partition, through the partitions' ``scan_clk`` pins
 
 Ports of fec_port
 =================
@@ -235,7 +258,8 @@ are those of the partition's constraints.
      - 1
      -
      -
-     - Scan clock for the rx domain's clock mux
+     - Scan clock for the rx domain's clock mux. The top feeds it from its rx
+       capture gate, so in capture it pulses only in an rx pattern
    * - ``scan_en``, ``scan_mode``
      - in
      - 1

@@ -147,8 +147,9 @@ is 80 bits and the packer emits 64 a cycle.
        pipelined across the die.
    * - ``clock_ctrl``
      - core_clk, cfg_clk
-     - Scan clock muxes, the divide-by-2 for cfg_clk, the forwarded
-       ``cfg_clk_out`` and the reset synchronizers of the top's domains.
+     - Scan clock muxes and their capture clock gates, the divide-by-2 for
+       cfg_clk, the forwarded ``cfg_clk_out`` and the reset synchronizers of
+       the top's domains.
 
 Configuration crosses from cfg_clk to core_clk, and counter values back, as
 synchronous 2:1 paths that are timed in full, with pipeline registers near each
@@ -567,7 +568,10 @@ clock buffer cell on which the SDC defines the generated clock, and not on the
 flop's output. A second clock mux selects scan_clk for the cfg root, which also
 drives ``cfg_clk_out`` through a buffer. Each partition muxes scan_clk into its
 rx clock root, so in scan mode a partition sees scan_clk on its
-``core_clk`` and ``scan_clk`` ports.
+``core_clk`` and ``scan_clk`` ports. The scan input of each root mux, and the
+partitions' ``scan_clk`` pins, take scan_clk through a capture clock gate of
+their own (section Scan). The three gates stand on the row nearest the
+``scan_clk`` pin, fixed there by the floorplan.
 
 Clock trees
 -----------
@@ -658,12 +662,19 @@ about 40 ps of slew, and in scan mode the partitions' scan_clk pins arrive
 within some 75 ps of their core_clk pins, which carry scan_clk through the
 trunk.
 
-In scan mode the cfg clock mux passes scan_clk, and from its pin it reached
-the cfg flops 530 ps before the core flops, which scan_clk reaches through the
-core register tree. The top's ECO therefore gives the cfg mux a scan_clk gate
-of its own, fed from the register tree near the mux and a few BUFx4, at the
-arrival that the mux output has in the functional mode. In scan mode that net
-carries scan_clk, so the logic is unchanged.
+In scan mode the cfg clock mux passes scan_clk from its capture gate beside
+the pin, and it reaches the cfg flops some 550 ps before the core flops,
+which scan_clk reaches through the core trunk. After the clock tree, a
+session of the shift constraints therefore puts a chain of BUFx4 between the
+cfg capture gate and the cfg mux (21 in the first trial), which brings the
+cfg flops to the core flops' mean arrival at SS. The chain cannot be fed from
+the core register tree, as the functional cfg clock is, because that tree
+lies behind the core capture gate and stays still in a cfg capture. A chain
+of BUFx4 keeps less of its delay at FF than the trunk does, so in shift mode
+the cfg flops still lead the core flops at FF. At global route of the first
+trial the cfg to core paths missed shift hold by 34.1 ps at SS and 117.3 ps
+at FF, where the functional mode misses the same paths by 60.4 ps at FF
+before the ECO.
 
 The top's hold is repaired in sessions that load one corner each. With SS and FF
 in one session, OpenSTA gives the capture side of a generated clock its SS
@@ -801,7 +812,8 @@ Each partition has four chains, and each chain crosses from the rx_clk flops to
 the core_clk flops through a lockup latch. The top joins the 32 partition chains
 in pairs and spreads the top's flops over the resulting 16 chains. No chain ends on
 the first stage of a synchronizer. The chains are stitched after placement, so
-``scan_in`` is unused and ``scan_out`` is tied to 0 in the RTL.
+``scan_out`` is tied to 0 in the RTL, where ``scan_in`` feeds only the three
+capture selects described below.
 
 The flow swaps every DFFHQN for the SDFH of the same drive before placement and
 stitches the chains by location after global placement. In a partition the core
@@ -852,72 +864,65 @@ Clock gates (``clock_gate``, an ICGx1_ASAP7_75t_L) sit in every domain, with
 its raw reset input, so the tester controls the resets from ``rst_n`` and
 ``rx_rst_n``.
 
-In capture (``scan_mode`` = 1, ``scan_en`` = 0) one scan_clk pulse clocks every
-domain. The core and cfg roots take it through the clock muxes of
-``clock_ctrl``, and each partition's rx root takes it from the partition's
-``scan_clk`` pin, which the top feeds along the row from the west end. A
-partition's rx and core flops therefore see the pulse through trees of
-different insertion, and the paths between them, which end on the first
-stages of the FIFO synchronizers, become paths of one clock with a hold
-check. ``make check-capture`` times capture for setup and hold at SS and FF
-on the partition alone, on the top with the partitions' models, and flat.
-The tester sets the inputs by 40% of the period, holds them until 40% after
-the pulse, and strobes the outputs in the last 10% of the period.
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) a pattern pulses one group of
+clock domains. Each scan leg of ``clock_ctrl`` has a capture clock gate of its
+own, a ``clock_gate`` (ICGx1) with scan_clk on its clock, ``scan_en`` on its
+test enable and a select from a scan input on its enable. The gates sit on the
+scan legs alone, so the functional clock paths are as they were.
 
-The domains race. Flat, the synchronizer first stages miss hold by up to
-517.5 ps at SS and 319.8 ps at FF, from rx to core in the west partitions and
-from core to rx in the east ones. In ``u_port0`` at SS, for example, the rx
-flops see the pulse at about 460 ps and the core flops at about 1,080 ps.
-The partition alone misses by 11.5 ps at FF, because its two trees differ
-even when both pins see the pulse at once. The top's core and cfg flops meet
-hold with each other.
-
-.. list-table:: Capture timing of the clean-checkout layout
+.. list-table:: Capture groups
    :header-rows: 1
 
-   * - Scope
-     - Corner
-     - Setup WNS (ps)
-     - Hold WNS (ps)
-     - Hold misses
-   * - fec_port alone
-     - SS
-     - +3,427.5
-     - +5.3
-     - 0
-   * - fec_port alone
-     - FF
-     - +3,535.3
-     - -11.5
-     - 6
-   * - fec_top on the models
-     - SS
-     - +4,310.6
-     - +20.5
-     - 0
-   * - fec_top on the models
-     - FF
-     - +4,447.3
-     - +8.4
-     - 0
-   * - Flat
-     - SS
-     - +3,815.8
-     - -517.5
-     - 63
-   * - Flat
-     - FF
-     - +4,112.5
-     - -319.8
-     - 56
+   * - Group
+     - Select
+     - The gate drives
+     - Flops that the pulse reaches
+   * - core
+     - ``scan_in[0]``
+     - the scan input of the core root mux
+     - the top's core_clk flops and, through each partition's ``core_clk``
+       pin, the core flops of every partition
+   * - cfg
+     - ``scan_in[1]``
+     - the scan input of the cfg root mux
+     - the cfg_clk flops, and ``cfg_clk_out``
+   * - rx
+     - ``scan_in[2]``
+     - the ``scan_clk`` pins of the eight partitions
+     - the rx flops of every partition, which share no path with each other
 
-The design cannot pulse one domain at a time, so capture stays open. The fix
-is a capture clock enable for each group of domains in ``clock_ctrl``. One
-clock gate on scan_clk feeds the core and cfg muxes, and a second one feeds
-the partitions' ``scan_clk`` pins. ``scan_en`` opens both in shift, and two
-new inputs from the tester open one of them in capture, so that a pattern
-pulses either the core and cfg flops or the rx flops. A crossing then never
-launches and captures on the same pulse. This change to the RTL is not built.
+In shift every gate is open whatever the scan inputs carry. In capture the
+first flop of each chain takes its functional D, so the scan inputs are free,
+and the tester holds the selects on ``scan_in[2:0]`` for the capture cycle. It
+sets them as it sets every input, by 40% of the period while scan_clk is low,
+and holds them until 40% of the period after the pulse. The gate's latch is
+open while scan_clk is low, so it takes the select at the rising edge, and a
+change in the high phase cuts no pulse. A pattern selects exactly one group.
+With no select high the pulse reaches no flop. A pattern that selects two or
+more groups is not timed and is outside this specification. A domain crossing
+therefore never launches and captures on one pulse. For example, an rx
+capture loads the rx input registers and the rx side of every FIFO
+synchronizer, while the core side keeps the state that was shifted in.
+
+Capture is timed for each group alone. The capture constraints of each level
+take the group from the variable ``CAPTURE_GROUP``. At the top the selected
+group's select is held at 1 by case analysis and the other two at 0. The
+partition alone is timed with the pulse on its ``core_clk`` pin (core group)
+or on its ``scan_clk`` pin (rx group), with the other pin held low. ``make
+check-capture`` times every group for setup and hold at SS and FF, on the
+partition alone, on the top with the partitions' models and flat. It also
+fails when a register clock pin gets a pulse in no group. The tester sets the
+inputs by 40% of the period, holds them until 40% after the pulse, and
+strobes the outputs in the last 10% of the period.
+
+With one pulse for every domain, as before the gates, the synchronizers'
+first stages of the release layouts missed hold flat by up to 96.7 ps at SS
+and 109.4 ps at FF, and the partition alone by 6.9 ps at FF, because a
+partition's rx and core trees differ by hundreds of picoseconds.
+
+Outside scan mode scan_clk is held low, so the gates pass nothing and their
+selects do not matter. The functional constraints hold the three selects at
+0, so that the gates' enables are constants and not unconstrained endpoints.
 
 Floorplan
 =========

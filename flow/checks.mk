@@ -189,26 +189,39 @@ check-ir-top:
 	  CHECK_LIMITS=$(FLOW_ROOT)/signoff/fec_top.limits.toml CHECK_REPORT=$(CHECKS_BUILD)/fec_top/ir_drop.md \
 	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/ir_drop.tcl 2>&1 | tee $(CHECKS_BUILD)/fec_top/ir_drop.log
 
-# Capture timing, scan_mode 1 and scan_en 0, where one scan_clk pulse clocks
-# every domain. Setup and hold at SS and FF, on the partition alone, on the
-# top with the partitions' models, and flat.
-CAPTURE_RUNS := $(foreach scope,fec_port fec_top flat,$(scope)-SS $(scope)-FF)
+# Capture timing, scan_mode 1 and scan_en 0. A pattern pulses one group of
+# domains through its capture clock gate, so each group is timed alone:
+# setup and hold at SS and FF, on the partition alone (the core group
+# through its core_clk pin, the rx group through its scan_clk pin), on the
+# top with the partitions' models, and flat. Each session lists the
+# register clock pins that its group leaves without a pulse, and every
+# register must be clocked in one group.
+CAPTURE_GROUPS_fec_port := core rx
+CAPTURE_GROUPS_fec_top := core cfg rx
+CAPTURE_GROUPS_flat := core cfg rx
+CAPTURE_RUNS := $(foreach scope,fec_port fec_top flat,$(foreach group,$(CAPTURE_GROUPS_$(scope)),$(scope)-$(group)-SS $(scope)-$(group)-FF))
 port_model = $(PORT_DIR)/fec_port_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
 top_session = CHECK_NETLISTS=$(TOP_NETLIST) CHECK_TOP=fec_top CHECK_BLOCK_LIBS=$(call port_model,$(1)) \
   CHECK_PARASITICS=spef CHECK_SPEF=$(subst %,$(1),$(TOP_SPEF))
 capture_session = $(if $(filter fec_port,$(1)),$(call port_session,$(2)) $(port_tool),\
   $(if $(filter fec_top,$(1)),$(call top_session,$(2)),$(call flat_session,$(2))) $(CHECK_STA))
-capture_check = $(CHECK_ENV) CHECK_CORNER=$(2) TIMING_MODE=capture TIMING_SCOPE=$(1) TIMING_CHECKS='setup hold' \
+capture_check = $(CHECK_ENV) CHECK_CORNER=$(3) TIMING_MODE=capture TIMING_SCOPE=$(1) CAPTURE_GROUP=$(2) TIMING_CHECKS='setup hold' \
   CHECK_SDC='$(FLOW_ROOT)/constraints/$(if $(filter fec_port,$(1)),fec_port,fec_top)_capture.sdc' \
-  CHECK_REPORT=$(CHECKS_BUILD)/capture/$(1)_$(2).md CHECK_PATHS_REPORT=$(CHECKS_BUILD)/capture/$(1)_$(2)_paths.rpt \
-  $(call capture_session,$(1),$(2)) $(CHECK_SCRIPTS)/flat_timing.tcl
+  CHECK_REPORT=$(CHECKS_BUILD)/capture/$(1)_$(2)_$(3).md CHECK_PATHS_REPORT=$(CHECKS_BUILD)/capture/$(1)_$(2)_$(3)_paths.rpt \
+  $(call capture_session,$(1),$(3)) $(CHECK_SCRIPTS)/flat_timing.tcl
+capture_cover = unpulsed=$$(cat $(foreach group,$(CAPTURE_GROUPS_$(1)),$(CHECKS_BUILD)/capture/$(1)_$(group)_$(2)_held.txt) \
+  | sort | uniq -c | awk '$$1 == $(words $(CAPTURE_GROUPS_$(1)))' | wc -l); \
+  if [ "$$unpulsed" -ne 0 ]; then echo "FAIL: $$unpulsed register clock pins of $(1) at $(2) get a pulse in no capture group"; exit 1; fi; \
+  echo "capture groups of $(1) at $(2): every register clock pin is pulsed in one group"
 
 check-capture: $(addprefix check-capture-,$(CAPTURE_RUNS))
 	cat $(foreach run,$(CAPTURE_RUNS),$(CHECKS_BUILD)/capture/$(subst -,_,$(run)).md)
+	$(CHECK_PIPE) status=0; $(foreach scope,fec_port fec_top flat,$(foreach corner,SS FF,\
+	  ( $(call capture_cover,$(scope),$(corner)) ) || status=1;)) exit $$status
 
 check-capture-%:
 	mkdir -p $(CHECKS_BUILD)/capture
-	$(CHECK_PIPE) $(call capture_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	$(CHECK_PIPE) $(call capture_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*))) \
 	  2>&1 | tee $(CHECKS_BUILD)/capture/$(subst -,_,$*).log
 
 # Faults
@@ -259,11 +272,18 @@ check-ir-fault:
 	$(call expect_miss,ir,MEMORY_POWER_MW='fakeregfile_128x64=150 fakeregfile_32x46=60' \
 	  $(call port_ir_check,$(FAULTS_BUILD)/ir/ir_drop.md),drop on V[DS][DS] of fec_port is .* over)
 
-# The tester's pulse reaching the partition's scan_clk pin, and so its rx
-# flops, 500 ps after its core_clk pin, as at a far partition of the top.
-# The partition alone meets capture hold at SS without it.
+# A pattern that pulses both of the partition's pins, as every capture did
+# before the groups had their own gates, with the pulse at the scan_clk pin
+# and so at the rx flops 500 ps after the one at the core_clk pin, as at a
+# far partition of the top
 check-capture-fault:
 	mkdir -p $(FAULTS_BUILD)
-	echo 'set_clock_latency -source 500 [get_ports scan_clk]' > $(FAULTS_BUILD)/capture_skew.sdc
+	printf '%s\n' 'unset_case_analysis [get_ports scan_clk]' \
+	  'create_clock -name rx_pulse -period 10000 [get_ports scan_clk]' \
+	  'set_clock_uncertainty -hold 10 [get_clocks rx_pulse]' \
+	  'set_clock_latency -source 500 [get_clocks rx_pulse]' > $(FAULTS_BUILD)/capture_both.sdc
 	$(call expect_miss,capture,$(subst $(CHECKS_BUILD)/capture/,$(FAULTS_BUILD)/capture_,\
-	  $(subst _capture.sdc',_capture.sdc $(FAULTS_BUILD)/capture_skew.sdc',$(call capture_check,fec_port,SS))),hold slack of fec_port is .* in mode capture at SS)
+	  $(subst _capture.sdc',_capture.sdc $(FAULTS_BUILD)/capture_both.sdc',$(call capture_check,fec_port,core,SS))),hold slack of fec_port is .* in mode capture at SS)
+	# A register left without a pulse in both groups of the partition
+	echo 'u_unpulsed/CLK' | tee $(FAULTS_BUILD)/cover_fec_port_core_SS_held.txt > $(FAULTS_BUILD)/cover_fec_port_rx_SS_held.txt
+	$(call expect_miss,capture_cover,( $(subst $(CHECKS_BUILD)/capture/,$(FAULTS_BUILD)/cover_,$(call capture_cover,fec_port,SS)) ),get a pulse in no capture group)

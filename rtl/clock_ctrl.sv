@@ -1,11 +1,22 @@
-// Clock roots, cfg_clk divider and top-level reset synchronizers
+// Clock roots, capture clock gates, cfg_clk divider and top-level reset synchronizers
+//
+// In scan mode the core and cfg roots and the partitions' scan clock take
+// scan_clk, each through a capture gate of its own. Every gate is open in
+// shift. In capture the tester raises one group's select for the pulse, so
+// that one pattern clocks the core domains, the cfg domain or the rx
+// domains alone and the domains' trees never race.
 module clock_ctrl (
     input  logic core_clk,
     input  logic scan_clk,
     input  logic scan_mode,
+    input  logic scan_en,
+    input  logic core_select,
+    input  logic cfg_select,
+    input  logic rx_select,
     input  logic rst_n,
     output logic core_root,
     output logic cfg_root,
+    output logic rx_scan_clk,
     output logic cfg_clk_out,
     output logic core_reset,
     output logic cfg_reset
@@ -14,11 +25,35 @@ module clock_ctrl (
     logic reset_seen;
     logic divider;
     logic divided_clk;
+    logic core_scan_clk;
+    logic cfg_scan_clk;
+
+    // Capture clock gates
+    clock_gate u_core_capture_gate (
+        .clk         (scan_clk),
+        .enable      (core_select),
+        .test_enable (scan_en),
+        .gated_clk   (core_scan_clk)
+    );
+
+    clock_gate u_cfg_capture_gate (
+        .clk         (scan_clk),
+        .enable      (cfg_select),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_scan_clk)
+    );
+
+    clock_gate u_rx_capture_gate (
+        .clk         (scan_clk),
+        .enable      (rx_select),
+        .test_enable (scan_en),
+        .gated_clk   (rx_scan_clk)
+    );
 
     // Core root
     clock_mux u_core_mux (
         .clk0    (core_clk),
-        .clk1    (scan_clk),
+        .clk1    (core_scan_clk),
         .select  (scan_mode),
         .clk_out (core_root)
     );
@@ -54,7 +89,7 @@ module clock_ctrl (
     // Cfg root and forwarded clock
     clock_mux u_cfg_mux (
         .clk0    (divided_clk),
-        .clk1    (scan_clk),
+        .clk1    (cfg_scan_clk),
         .select  (scan_mode),
         .clk_out (cfg_root)
     );
@@ -70,5 +105,58 @@ module clock_ctrl (
         .scan_mode (scan_mode),
         .reset     (cfg_reset)
     );
+
+    // Capture pulse checks
+    // Checks start once a reset has acted, and synthesis drops them. In
+    // capture each group's clock must rise with scan_clk exactly when its
+    // select is high. A rise toggles a flag, and each falling edge of
+    // scan_clk compares the flag with its value at the falling edge before,
+    // so that no check reads a clock in the step where it moves.
+    logic       checks_on;
+    logic       capture;
+    logic [2:0] group_clock;
+    logic [2:0] group_select;
+
+    initial checks_on = 1'b0;
+    initial capture = 1'b0;
+
+    always_ff @(posedge core_root) begin
+        if (core_reset) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge scan_clk) begin
+        capture <= scan_mode && !scan_en;
+    end
+
+    assign group_clock = {rx_scan_clk, cfg_root, core_root};
+    assign group_select = {rx_select, cfg_select, core_select};
+
+    for (genvar group = 0; group < 3; group++) begin : g_capture_check
+        logic selected;
+        logic rise_toggle;
+        logic rise_seen;
+
+        initial rise_toggle = 1'b0;
+        initial rise_seen = 1'b0;
+
+        always_ff @(posedge group_clock[group]) begin
+            if (scan_mode && !scan_en) begin
+                rise_toggle <= !rise_toggle;
+            end
+        end
+
+        always_ff @(posedge scan_clk) begin
+            selected <= group_select[group];
+        end
+
+        always_ff @(negedge scan_clk) begin
+            rise_seen <= rise_toggle;
+            if (capture && checks_on) begin
+                assert ((rise_toggle != rise_seen) == selected);
+            end
+        end
+    end
 
 endmodule

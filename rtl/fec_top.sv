@@ -40,6 +40,7 @@ module fec_top (
 
     logic        core_root;
     logic        cfg_root;
+    logic        rx_scan_clk;
     logic        core_reset;
     logic        cfg_reset;
 
@@ -88,13 +89,20 @@ module fec_top (
     assign scan_out = '0;
 
     // Clocks and resets
+    // During a capture pulse the first three scan inputs select the clock
+    // groups that it reaches: scan_in[0] core, scan_in[1] cfg, scan_in[2] rx
     clock_ctrl u_clock_ctrl (
         .core_clk    (core_clk),
         .scan_clk    (scan_clk),
         .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
+        .core_select (scan_in[0]),
+        .cfg_select  (scan_in[1]),
+        .rx_select   (scan_in[2]),
         .rst_n       (rst_n),
         .core_root   (core_root),
         .cfg_root    (cfg_root),
+        .rx_scan_clk (rx_scan_clk),
         .cfg_clk_out (cfg_clk_out),
         .core_reset  (core_reset),
         .cfg_reset   (cfg_reset)
@@ -223,7 +231,7 @@ module fec_top (
         .rx_valid           (rx_valid[0]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -252,7 +260,7 @@ module fec_top (
         .rx_valid           (rx_valid[1]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -281,7 +289,7 @@ module fec_top (
         .rx_valid           (rx_valid[2]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -310,7 +318,7 @@ module fec_top (
         .rx_valid           (rx_valid[3]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -339,7 +347,7 @@ module fec_top (
         .rx_valid           (rx_valid[4]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -368,7 +376,7 @@ module fec_top (
         .rx_valid           (rx_valid[5]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -397,7 +405,7 @@ module fec_top (
         .rx_valid           (rx_valid[6]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),
@@ -426,7 +434,7 @@ module fec_top (
         .rx_valid           (rx_valid[7]),
         .core_clk           (core_root),
         .rst_n              (rst_n),
-        .scan_clk           (scan_clk),
+        .scan_clk           (rx_scan_clk),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (4'd0),

@@ -50,6 +50,14 @@ module axi_master (
     response_delay_max = 0;
   end
 
+  // AR and R channel driven directly, for the scan capture test, in which
+  // cfg_clk only moves on capture pulses. No read may be queued meanwhile.
+  task automatic drive_read(logic valid, logic [11:0] address, logic ready);
+    araddr = address;
+    arvalid = valid;
+    rready = ready;
+  endtask
+
   // Inputs change on the falling edge; ready is looked at just after, since valid
   // may be seen combinationally. Order 0 sends address and data together, 1 the
   // address first, 2 the data first.

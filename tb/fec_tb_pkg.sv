@@ -268,6 +268,7 @@ package fec_tb_pkg;
   realtime rx_stretch [PORTS];
   bit rx_running [PORTS];
   bit rx_hold_level [PORTS];
+  bit rx_present [PORTS];
 
   // Disruptions that make codewords optional
   typedef enum int {RX_RESET, CORE_RESTART, ROW_LOSS} disruption_kind_t;

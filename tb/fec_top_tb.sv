@@ -11,7 +11,9 @@ module fec_top_tb;
   logic core_clk;
   logic rst_n;
   logic scan_clk;
+  logic scan_en;
   logic scan_mode;
+  logic [15:0] scan_in;
   logic [7:0] rx_rst_n;
   wire [7:0] rx_clk;
   wire [639:0] rx_data;
@@ -44,9 +46,9 @@ module fec_top_tb;
       .core_clk     (core_clk),
       .rst_n        (rst_n),
       .scan_clk     (scan_clk),
-      .scan_en      (1'b0),
+      .scan_en      (scan_en),
       .scan_mode    (scan_mode),
-      .scan_in      (16'h0000),
+      .scan_in      (scan_in),
       .scan_out     (scan_out),
       .rx_clk       (rx_clk),
       .rx_rst_n     (rx_rst_n),
@@ -221,19 +223,36 @@ module fec_top_tb;
     end
   endtask
 
-  // rst_n in scan capture mode, where every reset synchronizer passes rst_n
-  // straight through. The functional clocks stop low while scan_mode changes,
-  // so that the clock muxes make no edge of their own.
+  // Scan mode. In capture (scan_en low) scan_in[0], scan_in[1] and scan_in[2]
+  // select the core, cfg and rx groups of domains, one group a pulse, and every
+  // reset synchronizer passes its raw input. The functional clocks stop low
+  // while scan_mode changes, so that the clock muxes make no edge of their own.
   localparam realtime SCAN_PERIOD = 10_000.0;
+  localparam logic [2:0] SELECT_NONE = 3'b000;
+  localparam logic [2:0] SELECT_CORE = 3'b001;
+  localparam logic [2:0] SELECT_CFG = 3'b010;
+  localparam logic [2:0] SELECT_RX = 3'b100;
 
-  task automatic scan_pulse();
-    #(SCAN_PERIOD / 2.0);
+  // Inputs change at 10% of the period and scan_clk pulses high in its second half
+  task automatic scan_pulse(logic [2:0] select, bit shift = 1'b0, logic [15:0] data = '0);
+    #(SCAN_PERIOD / 10.0);
+    scan_en = shift;
+    scan_in = shift ? data : {13'b0, select};
+    #(SCAN_PERIOD * 0.4);
     scan_clk = 1'b1;
     #(SCAN_PERIOD / 2.0);
     scan_clk = 1'b0;
   endtask
 
-  task automatic scan_mode_reset(int cycles);
+  task automatic pulse_groups();
+    scan_pulse(SELECT_CORE);
+    scan_pulse(SELECT_CFG);
+    scan_pulse(SELECT_RX);
+  endtask
+
+  // core_clk stops low just after a rise of cfg_clk_out, so the divider is high
+  // in scan mode until a core capture moves it
+  task automatic enter_scan_mode(bit restart);
     for (int p = 0; p < PORTS; p++) begin
       drain_mode[p] = DRAIN_OFF;
       rx_hold_level[p] = 1'b0;
@@ -241,35 +260,84 @@ module fec_top_tb;
     end
     core_wait(8);
     #(2 * RX_PERIOD_25G);
+    @(posedge cfg_clk_out);
     core_paused = 1'b1;
     @(negedge core_clk);
     #(core_period);
-    for (int p = 0; p < PORTS; p++) begin
-      restart_time[p] = $realtime;
-      port_restart_time[p] = $realtime;
-      restart_clears_counts[p] = 1'b1;
-      restart_busy[p] = 1'b1;
+    if (restart) begin
+      for (int p = 0; p < PORTS; p++) begin
+        restart_time[p] = $realtime;
+        port_restart_time[p] = $realtime;
+        restart_clears_counts[p] = 1'b1;
+        restart_busy[p] = 1'b1;
+      end
     end
     scan_mode = 1'b1;
     #(SCAN_PERIOD);
-    rst_n = 1'b0;
-    repeat (cycles) scan_pulse();
-    rst_n = 1'b1;
+  endtask
 
-    // The cfg divider is cleared at the first edge and toggles at every later
-    // one. An even count of toggles leaves it low when scan_mode falls.
-    repeat (cycles % 2 == 0 ? 3 : 4) scan_pulse();
+  task automatic leave_scan_mode(bit restart);
     #(SCAN_PERIOD);
+    scan_en = 1'b0;
+    scan_in = '0;
     scan_mode = 1'b0;
-    scratch_model = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      ctrl_model[p] = CTRL_RESET;
-      port_rate50[p] = 1'b1;
-      port_bypass[p] = 1'b0;
+    if (restart) begin
+      scratch_model = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        ctrl_model[p] = CTRL_RESET;
+        port_rate50[p] = 1'b1;
+        port_bypass[p] = 1'b0;
+      end
     end
     reset_cycle = core_cycles;
     core_paused = 1'b0;
     for (int p = 0; p < PORTS; p++) rx_running[p] = 1'b1;
+  endtask
+
+  // The cfg divider is cleared at the first core edge of the reset and toggles
+  // at every later one. An even count of toggles leaves it low when scan_mode falls.
+  task automatic scan_reset(int cycles);
+    rst_n = 1'b0;
+    repeat (cycles) pulse_groups();
+    rst_n = 1'b1;
+    repeat (cycles % 2 == 0 ? 3 : 4) pulse_groups();
+    leave_scan_mode(1'b1);
+  endtask
+
+  task automatic scan_mode_reset(int cycles);
+    enter_scan_mode(1'b1);
+    scan_reset(cycles);
+  endtask
+
+  // One capture pulse. Only a cfg capture may move cfg_clk_out and the AXI
+  // outputs, and only a core capture the lanes.
+  function automatic logic [36:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, s_axi_rdata};
+  endfunction
+
+  function automatic string capture_name(logic [2:0] select);
+    case (select)
+      SELECT_CORE: return "a core capture";
+      SELECT_CFG: return "a cfg capture";
+      SELECT_RX: return "an rx capture";
+      default: return "a capture with no group selected";
+    endcase
+  endfunction
+
+  task automatic checked_capture(logic [2:0] select);
+    logic [36:0] axi_before;
+    logic [519:0] lanes_before;
+    longint edges_before;
+    axi_before = axi_outputs();
+    lanes_before = {lane_valid, lane_data};
+    edges_before = cfg_edges;
+    scan_pulse(select);
+    if (cfg_edges - edges_before != (select == SELECT_CFG ? 1 : 0))
+      fail($sformatf("cfg_clk_out rose %0d times in %s", cfg_edges - edges_before, capture_name(select)));
+    if (select != SELECT_CFG && axi_outputs() !== axi_before)
+      fail($sformatf("AXI outputs moved in %s, from 0x%h to 0x%h", capture_name(select), axi_before, axi_outputs()));
+    if (select != SELECT_CORE && {lane_valid, lane_data} !== lanes_before)
+      fail($sformatf("lane outputs moved in %s", capture_name(select)));
   endtask
 
   // rst_n falls before the first core_clk edge, as at power-up. Until the reset
@@ -829,6 +897,122 @@ module fec_top_tb;
     finish_ports('1);
   endtask
 
+  // Capture pulses of one group at a time, between traffic before and after.
+  // A read of SCRATCH held on the AR channel is answered only in cfg captures.
+  // A row with cw_start held on every rx input is written only in rx captures,
+  // so each port counts one alignment error for every such row after its first.
+  // A core capture with rst_n low clears the lane registers. Shift cycles at
+  // the end must move cfg_clk_out and the lane registers.
+  localparam int CAPTURE_ROUNDS = 6;
+
+  task automatic test_scan_capture();
+    logic [31:0] value;
+    logic [519:0] lanes_before;
+    longint edges;
+    watchdog_limit = 30.0e6;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      release_port(p, 1'b1, 1'b0);
+      allow_underflow[p] = 1'b1;
+      drain_mode[p] = DRAIN_RATE;
+    end
+    bench::reg_write(REG_SCRATCH, 32'h5CA7_C0DE);
+    #(MARGIN_RX_CYCLES * RX_PERIOD_50G);
+    for (int p = 0; p < PORTS; p++) bench::push_traffic(p, 1, ANY);
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    core_wait(300);
+
+    // Captures with rst_n high
+    monitors_on = 1'b0;
+    enter_scan_mode(1'b0);
+    u_axi.drive_read(1'b1, REG_SCRATCH, 1'b0);
+    for (int p = 0; p < PORTS; p++) rx_present[p] = 1'b1;
+    for (int round = 0; round < CAPTURE_ROUNDS; round++) begin
+      checked_capture(SELECT_NONE);
+      checked_capture(SELECT_CORE);
+      checked_capture(SELECT_RX);
+      checked_capture(SELECT_CFG);
+    end
+    if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'h5CA7_C0DE)
+      fail($sformatf("read of SCRATCH held over %0d cfg captures: rvalid %b, rdata 0x%08h",
+                     CAPTURE_ROUNDS, s_axi_rvalid, s_axi_rdata));
+
+    // The last round takes the response and writes the last held row. Its
+    // core capture makes the count of core captures odd, so the divider is
+    // low again when scan_mode falls.
+    u_axi.drive_read(1'b0, REG_SCRATCH, 1'b1);
+    for (int p = 0; p < PORTS; p++) rx_present[p] = 1'b0;
+    checked_capture(SELECT_NONE);
+    checked_capture(SELECT_CORE);
+    checked_capture(SELECT_RX);
+    checked_capture(SELECT_CFG);
+    if (s_axi_rvalid !== 1'b0) fail("rvalid still high after a cfg capture with rready high");
+    u_axi.drive_read(1'b0, REG_SCRATCH, 1'b0);
+    leave_scan_mode(1'b0);
+    core_wait(16);
+    monitors_on = 1'b1;
+    core_wait(100);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(counter_reg(p, ALIGN_ERR), value);
+      if (value != CAPTURE_ROUNDS - 1)
+        fail($sformatf("port %0d counts %0d alignment errors for the %0d rows held in rx captures, expected %0d",
+                       p, value, CAPTURE_ROUNDS, CAPTURE_ROUNDS - 1));
+    end
+
+    // Captures with rst_n low
+    enter_scan_mode(1'b1);
+    rst_n = 1'b0;
+    #(SCAN_PERIOD);
+    if (lane_data === '0) fail("no lane register holds a word before the reset captures");
+    checked_capture(SELECT_NONE);
+    checked_capture(SELECT_RX);
+    checked_capture(SELECT_CFG);
+    checked_capture(SELECT_CORE);
+    if (lane_data !== '0 || lane_valid !== '0) fail("a core capture with rst_n low left a lane register set");
+
+    // One core capture with rst_n high clears reset_seen, so that the divider
+    // is cleared at the first core edge of the reset
+    rst_n = 1'b1;
+    scan_pulse(SELECT_CORE);
+    scan_reset(8);
+    end_chip_reset();
+    check_reset_values();
+
+    // Functional traffic afterwards
+    for (int p = 0; p < PORTS; p++) begin
+      release_port(p, p % 2 == 1, 1'b0);
+      drain_mode[p] = DRAIN_RATE;
+    end
+    #(MARGIN_RX_CYCLES * RX_PERIOD_25G);
+    for (int p = 0; p < PORTS; p++) bench::push_traffic(p, 1, ANY);
+    finish_ports('1);
+
+    // Shift opens every group, whatever scan_in carries. With rst_n low the
+    // lane registers are cleared at RTL and shifted in a netlist, so they move
+    // in the first shift cycle either way.
+    enter_scan_mode(1'b1);
+    rst_n = 1'b0;
+    #(SCAN_PERIOD);
+    if (lane_data === '0) fail("no lane register holds a word before the shift cycles");
+    for (int k = 0; k < 8; k++) begin
+      lanes_before = {lane_valid, lane_data};
+      edges = cfg_edges;
+      scan_pulse(SELECT_NONE, 1'b1, {16'($urandom) & 16'hFFF8} | 16'(k));
+      if (cfg_edges != edges + 1) fail($sformatf("cfg_clk_out did not rise in a shift cycle with scan_in[2:0] = %03b", 3'(k)));
+      if (k == 0 && {lane_valid, lane_data} === lanes_before) fail("lane registers held in a shift cycle");
+    end
+
+    // Shift leaves the registers of a netlist at random values, so reset_seen
+    // is cleared as above before the reset. rst_n rises a little after the
+    // last shift pulse, whose falling edge the AXI master still checks.
+    #(SCAN_PERIOD / 20.0);
+    rst_n = 1'b1;
+    scan_pulse(SELECT_CORE);
+    scan_reset(8);
+    end_chip_reset();
+    check_reset_values();
+  endtask
+
   task automatic finish_port(int p);
     finish_request[p] = 1'b1;
     while (finish_request[p]) #(POLL);
@@ -1309,12 +1493,15 @@ module fec_top_tb;
     scratch_model = '0;
     rst_n = 1'b1;
     scan_clk = 1'b0;
+    scan_en = 1'b0;
     scan_mode = 1'b0;
+    scan_in = '0;
     rx_rst_n = '0;
     for (int p = 0; p < PORTS; p++) begin
       rx_period[p] = RX_PERIOD_50G;
       rx_running[p] = 1'b1;
       rx_hold_level[p] = 1'b0;
+      rx_present[p] = 1'b0;
       rx_stretch[p] = 0;
       rows_sent[p] = 0;
       drain_mode[p] = DRAIN_OFF;
@@ -1367,6 +1554,7 @@ module fec_top_tb;
       "axi": test_axi();
       "errors": test_errors();
       "scan_reset": test_scan_reset();
+      "scan_capture": test_scan_capture();
       "syndromes": test_syndromes();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -37,6 +37,18 @@ module rx_driver #(
     data = '0;
   end
 
+  // Row with cw_start held on the inputs while the line clock is stopped
+  initial begin
+    forever begin
+      wait (rx_present[PORT]);
+      valid = 1'b1;
+      cw_start = 1'b1;
+      data = {$urandom, $urandom, $urandom};
+      wait (!rx_present[PORT]);
+      valid = 1'b0;
+    end
+  end
+
   always @(negedge clk) begin
     if (rx_queue[PORT].size() > 0) begin
       row = rx_queue[PORT].pop_front();

@@ -92,17 +92,31 @@ if {[llength $unannotated] > $allowed} {
 # Clocks
 # A register whose clock pin is held constant or reached by no clock has
 # no check at all. OpenSTA counts a pin behind a gate that it takes as shut
-# as clocked, so the pins are counted one by one.
+# as clocked, so the pins are counted one by one. A capture pattern pulses
+# one group of domains, so there the pins of the other groups are held at
+# 0. They are listed, and check-capture finds every register clocked in
+# some group.
 set unclocked 0
 set unclocked_names {}
+set held {}
 foreach pin [all_registers -clock_pins] {
-  if {[sta::pin_sim_logic_value $pin] in {0 1} || [get_property $pin arrival_max_rise] eq ""} {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$mode eq "capture" && $value eq "0"} {
+    lappend held [get_full_name $pin]
+  } elseif {$value in {0 1} || [get_property $pin arrival_max_rise] eq ""} {
     incr unclocked
     if {[llength $unclocked_names] < 5} { lappend unclocked_names [get_full_name $pin] }
   }
 }
 if {$unclocked} {
   miss "$unclocked register clock pins of $design have no clock in mode $mode, such as $unclocked_names"
+}
+set held_note ""
+if {$mode eq "capture"} {
+  set listing [open [output_file [file rootname [setting CHECK_REPORT]]_held.txt] w]
+  if {[llength $held]} { puts $listing [join [lsort $held] \n] }
+  close $listing
+  set held_note ", [llength $held] held by the capture group [setting CAPTURE_GROUP]"
 }
 
 # Slack
@@ -137,7 +151,7 @@ foreach check [setting TIMING_CHECKS] {
 }
 
 write_table [setting CHECK_REPORT] \
-  "$title ($cells cells), mode $mode, corner $corner, [llength $unannotated] loaded nets without parasitics, $unclocked unclocked register pins" \
+  "$title ($cells cells), mode $mode, corner $corner, [llength $unannotated] loaded nets without parasitics, $unclocked unclocked register pins$held_note" \
   {Mode Corner Check "WNS (ps)" "TNS (ps)" Violations Result} $rows
 puts "worst paths: $paths_report"
 finish flat_timing

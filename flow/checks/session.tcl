@@ -196,11 +196,25 @@ proc load_design {} {
     if {$::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
+    # The capture mode shuts the capture clock gates of the groups that a
+    # pattern leaves out. Their outputs are held at 0, since the copy of the
+    # Liberty read here would pass their clock. Any other mode refuses them,
+    # unless the gate's clock is held too, as the capture gates' clock is in
+    # the functional mode.
+    set shut {}
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
       set name [get_full_name $gate]
+      if {[sta::pin_sim_logic_value [get_pins $name/CLK]] in {0 1}} continue
       if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0" && [sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"} {
-        error "clock gate $name has ENA and SE held at 0, and would pass its clock"
+        if {[setting TIMING_MODE {}] ne "capture"} {
+          error "clock gate $name has ENA and SE held at 0, and would pass its clock"
+        }
+        lappend shut [get_pins $name/GCLK]
       }
+    }
+    if {[llength $shut]} {
+      set_case_analysis 0 $shut
+      puts "[llength $shut] shut clock gates held at 0: [lmap pin $shut {get_full_name $pin}]"
     }
   }
 

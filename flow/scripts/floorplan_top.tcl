@@ -144,5 +144,37 @@ set strip_top [expr {[microns [$core yMax]] - 1.08}]
 set_io_pin_constraint -pin_names $west_pins -region left:$strip_bottom-$strip_top
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.192 -corner_avoidance 2.16
 
+# Capture clock gates
+# The three gates on scan_clk stand on the row nearest its pin, 8 to 14 um
+# in, clear of the row's end cap and first taps and of the core_clk mux
+# that placement puts 4 um in. Every scan clock leaves from them.
+set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_pin_y [expr {([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2}]
+set gate_row ""
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] > [$core xMin] + 2000} continue
+  set distance [expr {abs([$row_box yMin] - $scan_pin_y)}]
+  if {$gate_row eq "" || $distance < $gate_distance} {
+    set gate_row $row
+    set gate_distance $distance
+  }
+}
+set gate_x [expr {[[$gate_row getBBox] xMin] + 8000}]
+set gates 0
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set spacing [$gate_row getSpacing]
+  $gate setLocation [expr {($gate_x / $spacing) * $spacing}] [[$gate_row getBBox] yMin]
+  $gate setOrient [$gate_row getOrient]
+  $gate setPlacementStatus FIRM
+  incr gate_x 3000
+  incr gates
+}
+if {$gates != 3} {
+  error "found $gates clock gates on scan_clk, not 3"
+}
+
 write_db [file join $build_dir 2_floorplan.odb]
 report_design_area

@@ -285,8 +285,11 @@ proc load_level {level mode corner} {
   if {$level eq "fec_top"} {
     add_partition_exceptions $mode
   }
+  # A gate whose clock is held passes nothing, as the capture gates on
+  # scan_clk in the functional mode
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
     set name [get_full_name $gate]
+    if {[sta::pin_sim_logic_value [get_pins $name/CLK]] in {0 1}} continue
     if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0" && [sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"} {
       error "clock gate $name has ENA and SE held at 0, and would pass its clock"
     }

@@ -1,4 +1,5 @@
-# Scan shift simulation of a gate-level netlist through every chain
+# Scan simulation of a gate-level netlist: shift through every chain, and at
+# the top one capture of each clock group
 
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/scan
@@ -62,14 +63,18 @@ FAULT_CHAIN ?= 1
 
 scan_flops = $$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(1))
 
-.PHONY: all fault clean FORCE
+.PHONY: all fault capture-fault clean FORCE
 
 # The last verdict counts, because a crash after the summary appends a failure
 verdict = $$(grep -E '^SCAN (PASS|FAIL)$$' $(1) | tail -n 1)
 
-all: $(RUN)/shift.log
+all: $(RUN)/shift.log $(if $(filter fec_top,$(LEVEL)),$(RUN)/capture.log)
 	@grep -E '^(ERROR|chain|  first|[0-9]+ chains|SCAN)' $<
 	@[ "$(call verdict,$<)" = "SCAN PASS" ]
+ifeq ($(LEVEL),fec_top)
+	@grep -E '^(ERROR|capture|  |SCAN)' $(RUN)/capture.log
+	@[ "$(call verdict,$(RUN)/capture.log)" = "SCAN PASS" ]
+endif
 
 # The broken chain must fail and every other chain must still pass
 fault: $(FAULT_RUN)/shift.log
@@ -161,7 +166,58 @@ $(FAULT_RUN)/shift.log: $(CHAIN_LISTS) $(FAULT_RUN)/obj/V$(TESTBENCH) FORCE
 	  $(CHAIN_ARGS) +margin=$(MARGIN) +seed=$(SEED) > $@ 2>&1 \
 	  || { echo "ERROR simulation ended with status $$?"; echo "SCAN FAIL"; } >> $@
 
+# Capture groups of the top's chain positions, traced from the netlists
+$(BUILD)/fec_top/groups.txt: $(TOP_NETLIST) $(PORT_NETLIST) $(TOP_CHAINS) $(PORT_CHAINS) $(MODELS) capture_groups.tcl FORCE
+	@mkdir -p $(@D)
+	@tclsh capture_groups.tcl $@ $(TOP_NETLIST) $(PORT_NETLIST) $(TOP_CHAINS) $(PORT_CHAINS) $(MODELS) > $(@D)/groups.log 2>&1 \
+	  || { cat $(@D)/groups.log; rm -f $@; echo "SCAN FAIL"; exit 1; }
+	@cat $(@D)/groups.log
+
+$(RUN)/capture.log: $(BUILD)/fec_top/groups.txt $(RUN)/obj/V$(TESTBENCH) FORCE
+	@timeout $(TIME_LIMIT) $(RUN)/obj/V$(TESTBENCH) +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	  $(CHAIN_ARGS) +groups=$(BUILD)/fec_top/groups.txt +seed=$(SEED) > $@ 2>&1 \
+	  || { echo "ERROR simulation ended with status $$?"; echo "SCAN FAIL"; } >> $@
+
+# Fault: the top netlist with the enable of FAULT_GROUP's capture gate tied
+# high. Every capture of another group, and the one with no group, must then
+# move that group's flops and no others. The groups come from the intact netlist.
+FAULT_GROUP ?= rx
+CAPTURE_FAULT_RUN := $(BUILD)/fec_top_capture_fault
+CAPTURE_FAULT_NETLISTS := $(CAPTURE_FAULT_RUN)/netlist.v $(PORT_NETLIST)
+SOURCES_fec_top_capture_fault := $(CAPTURE_FAULT_NETLISTS)
+other_groups = $(filter-out $(FAULT_GROUP),core cfg rx)
+
+capture-fault: $(CAPTURE_FAULT_RUN)/capture.log
+	@grep -E '^(ERROR|capture|  |SCAN)' $<
+	@[ "$(call verdict,$<)" = "SCAN FAIL" ] \
+	  && [ $$(grep -cE '^  $(FAULT_GROUP) flops changed in a' $<) -eq 3 ] \
+	  && ! grep -qE '^  ($(word 1,$(other_groups))|$(word 2,$(other_groups))) flops changed|^  no ' $< \
+	  || { echo "FAULT MISSED: the open $(FAULT_GROUP) capture gate was not the one fault seen"; exit 1; }
+	@echo "FAULT SEEN: $(FAULT_GROUP) capture gate enable tied high, capture simulation failed"
+
+$(CAPTURE_FAULT_RUN)/netlist.v: $(TOP_NETLIST) $(BUILD)/fec_top/groups.txt break_capture.tcl FORCE
+	@mkdir -p $(@D)
+	@tclsh break_capture.tcl $(BUILD)/fec_top/groups.txt $(FAULT_GROUP) $(TOP_NETLIST) $@.tmp \
+	  || { rm -f $@; echo "FAULT MISSED: no broken netlist"; exit 1; }
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+$(CAPTURE_FAULT_RUN)/obj/Vscan_top_tb: scan_top_tb.sv scan_tester.sv $(MODELS) $(CAPTURE_FAULT_NETLISTS) $(CAPTURE_FAULT_RUN)/sources.txt
+	@mkdir -p $(@D)
+	@echo "building the fec_top capture simulation with the open capture gate"
+	@$(VERILATOR) --top-module scan_top_tb --Mdir $(@D) -o Vscan_top_tb \
+	  scan_top_tb.sv scan_tester.sv $(MODELS) $(CAPTURE_FAULT_NETLISTS) > $(CAPTURE_FAULT_RUN)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(CAPTURE_FAULT_RUN)/build.log || tail -n 20 $(CAPTURE_FAULT_RUN)/build.log; \
+	       echo "FAULT MISSED: the broken netlist did not build"; exit 1; }
+
+$(CAPTURE_FAULT_RUN)/capture.log: $(TOP_CHAINS) $(PORT_CHAINS) $(CAPTURE_FAULT_RUN)/obj/Vscan_top_tb FORCE
+	@timeout $(TIME_LIMIT) $(CAPTURE_FAULT_RUN)/obj/Vscan_top_tb +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	  +chains=$(TOP_CHAINS) +port_chains=$(PORT_CHAINS) \
+	  +scan_flops=$(call scan_flops,$(TOP_NETLIST)) +port_scan_flops=$(call scan_flops,$(PORT_NETLIST)) \
+	  +groups=$(BUILD)/fec_top/groups.txt +seed=$(SEED) > $@ 2>&1 \
+	  || { echo "ERROR simulation ended with status $$?"; echo "SCAN FAIL"; } >> $@
+
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/fec_port $(BUILD)/fec_top $(BUILD)/fec_port_fault $(BUILD)/fec_top_fault
+	rm -rf $(BUILD)/cells $(BUILD)/fec_port $(BUILD)/fec_top $(BUILD)/fec_port_fault $(BUILD)/fec_top_fault \
+	  $(BUILD)/fec_top_capture_fault
 
 FORCE:

@@ -5,6 +5,7 @@ module scan_tester #(
   parameter int MAX_CYCLES = 65536
 ) (
   output logic              scan_clock,
+  output logic              scan_enable,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -175,6 +176,169 @@ module scan_tester #(
     return "no delay or polarity explains scan_out";
   endfunction
 
+  // Capture groups of the chain positions, written from the netlists by
+  // capture_groups.tcl: one line "chain K N", then a line "GROUP NAME" for
+  // each of its N flops from scan_in on
+  localparam int GROUPS = 3;
+  localparam string GROUP_NAMES [GROUPS + 1] = '{"core", "cfg", "rx", "none"};
+
+  bit capture_mode;
+  string group_path;
+  byte position_group [CHAINS][MAX_CYCLES];
+  string position_name [int];
+  bit next_sent [CHAINS][MAX_CYCLES];
+
+  task automatic read_groups();
+    int fd;
+    int chain;
+    int count;
+    int listed [CHAINS];
+    int group;
+    string line;
+    string word;
+    string name;
+
+    fd = $fopen(group_path, "r");
+    if (fd == 0) begin
+      $display("ERROR group map %s cannot be read", group_path);
+      errors++;
+      return;
+    end
+    foreach (listed[k])
+      listed[k] = -1;
+    chain = -1;
+    count = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %s", word, name) != 2) begin
+        $display("ERROR %s: line not understood: %s", group_path, line);
+        errors++;
+        break;
+      end
+      if (word == "gate") begin
+        $write("capture gate %s", line.substr(5, line.len() - 1));
+        continue;
+      end
+      if (word == "chain") begin
+        if ($sscanf(line, "chain %d %d", chain, count) != 2 || chain < 0 || chain >= CHAINS || listed[chain] >= 0) begin
+          $display("ERROR %s: unexpected header %s", group_path, line);
+          errors++;
+          break;
+        end
+        listed[chain] = 0;
+        if (count != length[chain]) begin
+          $display("ERROR %s: chain %0d has %0d positions, its chain list %0d", group_path, chain, count, length[chain]);
+          errors++;
+        end
+        continue;
+      end
+      group = -1;
+      for (int g = 0; g < GROUPS; g++)
+        if (word == GROUP_NAMES[g])
+          group = g;
+      if (group < 0 || chain < 0 || listed[chain] >= count) begin
+        $display("ERROR %s: position not understood: %s", group_path, line);
+        errors++;
+        break;
+      end
+      position_group[chain][listed[chain]] = byte'(group);
+      position_name[chain * MAX_CYCLES + listed[chain]] = name;
+      listed[chain]++;
+    end
+    $fclose(fd);
+    foreach (listed[k]) begin
+      if (listed[k] != length[k]) begin
+        $display("ERROR %s: chain %0d has %0d positions listed, its chain list %0d", group_path, k, listed[k], length[k]);
+        errors++;
+      end
+    end
+  endtask
+
+  // One random pattern a capture: loaded through every chain, one pulse with
+  // scan_en low and the selected group's scan input high, unloaded while the
+  // next one is loaded. A flop outside the group must unload what was loaded.
+  task automatic capture_test();
+    logic [2:0] select;
+    int selected;
+    int position;
+    int group;
+    int sizes [GROUPS];
+    int changed [GROUPS];
+    int first [GROUPS];
+    bit expected_bit;
+    string verdict;
+
+    foreach (generator[k])
+      generator[k] = 32'h2545f491 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(k + 1) * 32'hc2b2ae35);
+
+    for (int pattern = 0; pattern <= GROUPS + 1; pattern++) begin
+      selected = pattern - 1;
+      foreach (changed[g]) begin
+        sizes[g] = 0;
+        changed[g] = 0;
+        first[g] = -1;
+      end
+
+      // Unload the last pattern and load the next one
+      for (int n = 0; n < longest; n++) begin
+        for (int k = 0; k < CHAINS; k++) begin
+          if (pattern > 0 && n < length[k]) begin
+            position = length[k] - 1 - n;
+            group = position_group[k][position];
+            expected_bit = sent[k][longest - length[k] + n] ^ length[k][0];
+            sizes[group]++;
+            if (scan_out[k] !== expected_bit) begin
+              changed[group]++;
+              if (first[group] < 0)
+                first[group] = k * MAX_CYCLES + position;
+            end
+          end
+          if (pattern <= GROUPS) begin
+            next_sent[k][n] = next_bit(k);
+            scan_in[k] = next_sent[k][n];
+          end
+        end
+        #(HALF_PERIOD) scan_clock = 1'b1;
+        #(HALF_PERIOD) scan_clock = 1'b0;
+      end
+
+      // Results of the last capture
+      if (pattern > 0) begin
+        verdict = "PASS";
+        for (int g = 0; g < GROUPS; g++)
+          if ((g == selected) != (changed[g] > 0))
+            verdict = "FAIL";
+        if (verdict == "FAIL")
+          errors++;
+        $display("capture %s: core flops %0d changed %0d, cfg flops %0d changed %0d, rx flops %0d changed %0d %s",
+                 GROUP_NAMES[selected < 0 ? GROUPS : selected], sizes[0], changed[0], sizes[1], changed[1],
+                 sizes[2], changed[2], verdict);
+        for (int g = 0; g < GROUPS; g++) begin
+          if (g != selected && changed[g] > 0)
+            $display("  %s flops changed in a %s capture, first %s (chain %0d position %0d)", GROUP_NAMES[g],
+                     GROUP_NAMES[selected < 0 ? GROUPS : selected], position_name[first[g]],
+                     first[g] / MAX_CYCLES, first[g] % MAX_CYCLES);
+          if (g == selected && changed[g] == 0)
+            $display("  no %s flop changed in its own capture", GROUP_NAMES[g]);
+        end
+      end
+      if (pattern > GROUPS)
+        break;
+      foreach (sent[k, n])
+        if (n < longest)
+          sent[k][n] = next_sent[k][n];
+
+      // Capture, core, cfg and rx in turn, then with no group selected. The
+      // inputs change while scan_clock is low.
+      select = pattern < GROUPS ? 3'b001 << pattern : 3'b000;
+      scan_enable = 1'b0;
+      scan_in = '0;
+      scan_in[2:0] = select;
+      #(HALF_PERIOD) scan_clock = 1'b1;
+      #(HALF_PERIOD) scan_clock = 1'b0;
+      scan_enable = 1'b1;
+    end
+  endtask
+
   int longest;
   int cycles;
   int total;
@@ -186,6 +350,7 @@ module scan_tester #(
 
   initial begin
     scan_clock = 1'b0;
+    scan_enable = 1'b1;
     scan_in = '0;
 
     // Options
@@ -202,6 +367,7 @@ module scan_tester #(
       scan_flops = -1;
     if (!$value$plusargs("port_scan_flops=%d", port_scan_flops))
       port_scan_flops = -1;
+    capture_mode = $value$plusargs("groups=%s", group_path);
 
     // Chain lengths
     if (top_level)
@@ -247,6 +413,17 @@ module scan_tester #(
     end
     if (errors != 0) begin
       $display("SCAN FAIL");
+      $finish;
+    end
+
+    if (capture_mode) begin
+      read_groups();
+      if (errors == 0)
+        capture_test();
+      if (errors == 0)
+        $display("SCAN PASS");
+      else
+        $display("SCAN FAIL");
       $finish;
     end
 

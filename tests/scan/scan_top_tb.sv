@@ -1,17 +1,19 @@
-// Top netlist with its eight partition netlists in scan shift mode
+// Top netlist with its eight partition netlists in scan mode
 
 module scan_top_tb;
 
   logic        scan_clock;
+  logic        scan_enable;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
   scan_tester #(
     .CHAINS (16)
   ) u_tester (
-    .scan_clock (scan_clock),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_clock  (scan_clock),
+    .scan_enable (scan_enable),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
   );
 
   // clock_ctrl selects scan_clk in scan mode, so the functional clocks are
@@ -20,7 +22,7 @@ module scan_top_tb;
     .core_clk      (1'b0),
     .rst_n         (1'b1),
     .scan_clk      (scan_clock),
-    .scan_en       (1'b1),
+    .scan_en       (scan_enable),
     .scan_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
