@@ -5,11 +5,11 @@ set_units -time ps -capacitance fF
 
 # Capture group
 # A pattern pulses one group of domains, chosen by its select on a scan
-# input: core (scan_in[0]: the top's core domain and every partition's core
-# domain), cfg (scan_in[1]: the cfg domain and cfg_clk_out) or rx
-# (scan_in[2]: the rx domains of all eight partitions). CAPTURE_GROUP names
-# the group that a session times, and each group is timed alone.
-set capture_selects {core 0 cfg 1 rx 2}
+# input: core (scan_in[0]: the top's core and cfg domains, cfg_clk_out and
+# every partition's core domain) or rx (scan_in[1]: the rx domains of all
+# eight partitions). CAPTURE_GROUP names the group that a session times,
+# and each group is timed alone.
+set capture_selects {core 0 rx 1}
 if {![info exists ::env(CAPTURE_GROUP)] || ![dict exists $capture_selects $::env(CAPTURE_GROUP)]} {
   error "CAPTURE_GROUP must name one of the capture groups [dict keys $capture_selects]"
 }
@@ -17,7 +17,7 @@ set capture_group $::env(CAPTURE_GROUP)
 
 # Clocks
 # scan_clk reaches the selected group through its capture gate in
-# clock_ctrl. The other two gates stay shut for the pulse.
+# clock_ctrl. The other gate stays shut for the pulse.
 set scan_period 10000
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -47,10 +47,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Forwarded clock
-# In a cfg capture cfg_clk_out carries the pulse, as a clock at its pin. It
-# also reaches the port as data, which a zero output delay keeps
-# constrained. In the other groups the port stays low.
-if {$capture_group eq "cfg"} {
+# In a core capture cfg_clk_out carries the pulse, as a clock at its pin.
+# It also reaches the port as data, which a zero output delay keeps
+# constrained. In an rx capture the port stays low.
+if {$capture_group eq "core"} {
   create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports cfg_clk_out]
   set_output_delay -clock scan_clk 0 [get_ports cfg_clk_out]
 }

@@ -139,11 +139,11 @@ if {[llength $lockups]} {
 }
 
 # Capture clock gates
-# Outside scan mode the capture selects on the first three scan inputs are
+# Outside scan mode the capture selects on the first two scan inputs are
 # held low, as sign-off's netlist simulation holds every scan input. The
-# three gates in clock_ctrl then stay shut on a clock that is held low too,
+# two gates in clock_ctrl then stay shut on a clock that is held low too,
 # and their enables have no check to meet.
-set_case_analysis 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_case_analysis 0 [get_ports {scan_in[0] scan_in[1]}]
 
 # Resets
 # They are asynchronous, so their delay counts from the clock edge at the

@@ -103,14 +103,17 @@ specification, and no target was relaxed. Nothing was run for the review.
        trees of different insertion, and neither timed mode covers it, so
        capture-mode hold is unchecked.
      - serious
-     - A capture clock gate on each scan leg in ``clock_ctrl`` (core root
-       mux, cfg root mux, the partitions' ``scan_clk`` pins) with its select
-       on ``scan_in[0]``, ``[1]`` or ``[2]``, so that a pattern pulses one
-       group of domains and no crossing launches and captures on one pulse.
-       Capture is timed for each group alone.
+     - Two capture clock gates in ``clock_ctrl``, one on the scan legs of the
+       core and cfg root muxes (select ``scan_in[0]``) and one on the
+       partitions' ``scan_clk`` pins (select ``scan_in[1]``), so that a
+       pattern pulses the core and cfg domains or the rx domains, and no
+       crossing between rx and core launches and captures on one pulse. Core
+       and cfg share a group because they do not race: the cfg scan clock is
+       taken from the core register tree. Capture is timed for each group
+       alone.
      - ``make check-capture`` (each group at SS and FF, each level and flat),
-       the capture assertions in ``clock_ctrl``, test=scan_capture and the
-       capture test of ``make scan-top``
+       the scan pulse assertions in ``clock_ctrl`` (shift and capture),
+       test=scan_capture and the capture test of ``make scan-top``
    * - S3
      - Latching rate and bypass at each codeword's first row contradicts the
        restart rule and lets a bypassed codeword overtake a corrected one.

@@ -189,12 +189,11 @@ reaches the partition pin on a plain wire of a few microns. The top has no
 register on rx_clk, so the rx budgets count from the ``rx_clk`` pin.
 
 scan_clk is the tester clock, for shift and capture. Outside scan mode it
-must be held low, with ``scan_mode``, ``scan_en`` and ``scan_in`` at 0. Three
-capture clock gates beside the ``scan_clk`` pin take it to the core root mux,
-the cfg root mux and the partitions (see the section Scan below). The eight
+must be held low, with ``scan_mode``, ``scan_en`` and ``scan_in`` at 0. Two
+capture clock gates beside the ``scan_clk`` pin take it to the core and cfg
+root muxes and to the partitions (see the section Scan below). The eight
 partitions' ``scan_clk`` pins are fed from the rx gate by a row tree built like
-the core_clk trunk, with
-the same levels and wires to every pin. On placement estimates each pin sees
+the core_clk trunk, with the same levels and wires to every pin. On placement estimates each pin sees
 about 40 ps of slew at SS, where a single net from the west end had given the
 far pins over a nanosecond.
 
@@ -215,7 +214,7 @@ check, one group at a time (see the section Scan below).
    * - func
      - core_clk, cfg_clk (generated on the buffer after the divider),
        cfg_clk_out (generated on its pin), rx_clk_0 to rx_clk_7
-     - ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in[2:0]`` at 0
+     - ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in[1:0]`` at 0
      - rx ports 45% in, ``lane_ready`` 50% in, ``lane_data`` and
        ``lane_valid`` 40% out, ``s_axi_*`` 55% in and out. Scan ports are not
        timed.
@@ -427,15 +426,17 @@ release layouts it ran 3,265 shift cycles through all 16 chains of the top
 and 1,640 through the four chains of the partition alone without a mismatch.
 
 In capture (``scan_mode`` at 1, ``scan_en`` at 0) a scan_clk pulse reaches one
-group of clock domains, chosen by ``scan_in[0]`` (core), ``scan_in[1]`` (cfg)
-or ``scan_in[2]`` (rx). Each select opens a capture clock gate in
+group of clock domains, chosen by ``scan_in[0]`` (core and cfg) or
+``scan_in[1]`` (rx). Each select opens a capture clock gate in
 ``clock_ctrl``. The tester sets the selects with the other inputs, by 40% of
 the period, holds them until 40% of the period after the pulse, and raises
-exactly one of them in each pattern. All three at 0 give no capture pulse,
-and a pattern that raises two or more is not supported. In shift the gates
-are open and the three inputs are chain inputs like the others. The
-interface specification lists the groups, and the plan's section Scan gives
-the tester timing.
+exactly one of them in each pattern. Both at 0 give no capture pulse, and a
+pattern that raises both is not supported. In shift the gates are open and
+the two inputs are chain inputs like the others. The cfg flops share the core
+group because their scan clock is tapped from the core register tree, so
+they see each pulse with the core flops, and a core capture can move
+``cfg_clk_out`` and the AXI outputs. The interface specification lists the
+groups, and the plan's section Scan gives the tester timing.
 
 Capture is not a handed-off mode. ``make check-capture`` times each group
 alone for setup and hold at SS and FF, on the partition alone, on the top

@@ -162,7 +162,7 @@ the clock period, in the ``func`` mode unless stated.
      - 16
      - scan_clk
      - input 50%, shift mode
-     - Chain inputs. In capture, bits 0 to 2 select the capture groups (below)
+     - Chain inputs. In capture, bits 0 and 1 select the capture groups (below)
    * - ``scan_out``
      - out
      - 16
@@ -172,12 +172,13 @@ the clock period, in the ``func`` mode unless stated.
 
 AXI4-Lite has no AxPROT ports here, because protection is not used.
 
-In capture (``scan_mode`` = 1, ``scan_en`` = 0) the first three scan inputs
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) the first two scan inputs
 choose the clock domains that a scan_clk pulse reaches. The tester sets them by
 40% of the period and holds them until 40% of the period after the pulse, and a
-pattern raises exactly one of them. With all three at 0 the pulse reaches no
-flop. In shift they are chain inputs like the others, and outside scan mode
-they are held at 0.
+pattern raises exactly one of them. With both at 0 the pulse reaches no flop.
+In shift they are chain inputs like the others, and outside scan mode they are
+held at 0. The cfg domain is pulsed with the core domain, because its scan
+clock is taken from the core clock tree and the two are balanced.
 
 .. list-table:: Capture selects
    :header-rows: 1
@@ -187,11 +188,9 @@ they are held at 0.
      - Flops pulsed when it is 1
    * - ``scan_in[0]``
      - core
-     - core_clk flops of the top and of every partition
+     - core_clk flops of the top and of every partition, and the cfg_clk
+       flops. ``cfg_clk_out`` carries the pulse, so AXI outputs can change
    * - ``scan_in[1]``
-     - cfg
-     - cfg_clk flops, and ``cfg_clk_out`` carries the pulse
-   * - ``scan_in[2]``
      - rx
      - rx flops of every partition, through the partitions' ``scan_clk`` pins
 

@@ -568,9 +568,10 @@ clock buffer cell on which the SDC defines the generated clock, and not on the
 flop's output. A second clock mux selects scan_clk for the cfg root, which also
 drives ``cfg_clk_out`` through a buffer. Each partition muxes scan_clk into its
 rx clock root, so in scan mode a partition sees scan_clk on its
-``core_clk`` and ``scan_clk`` ports. The scan input of each root mux, and the
-partitions' ``scan_clk`` pins, take scan_clk through a capture clock gate of
-their own (section Scan). The three gates stand on the row nearest the
+``core_clk`` and ``scan_clk`` ports. The scan input of the core root mux takes
+scan_clk through the core capture clock gate, and the cfg root mux takes the
+same gated clock. The partitions' ``scan_clk`` pins take scan_clk through the
+rx capture gate (section Scan). The two gates stand on the row nearest the
 ``scan_clk`` pin, fixed there by the floorplan.
 
 Clock trees
@@ -662,19 +663,15 @@ about 40 ps of slew, and in scan mode the partitions' scan_clk pins arrive
 within some 75 ps of their core_clk pins, which carry scan_clk through the
 trunk.
 
-In scan mode the cfg clock mux passes scan_clk from its capture gate beside
-the pin, and it reaches the cfg flops some 550 ps before the core flops,
-which scan_clk reaches through the core trunk. After the clock tree, a
-session of the shift constraints therefore puts a chain of BUFx4 between the
-cfg capture gate and the cfg mux (21 in the first trial), which brings the
-cfg flops to the core flops' mean arrival at SS. The chain cannot be fed from
-the core register tree, as the functional cfg clock is, because that tree
-lies behind the core capture gate and stays still in a cfg capture. A chain
-of BUFx4 keeps less of its delay at FF than the trunk does, so in shift mode
-the cfg flops still lead the core flops at FF. At global route of the first
-trial the cfg to core paths missed shift hold by 34.1 ps at SS and 117.3 ps
-at FF, where the functional mode misses the same paths by 60.4 ps at FF
-before the ECO.
+In scan mode the cfg clock mux passes the core capture gate's output from
+beside the ``scan_clk`` pin, and from there it reached the cfg flops about
+530 ps before the core flops, which the pulse reaches through the core
+register tree. The top's ECO therefore gives the cfg mux a scan-leg gate of
+its own, fed from the register tree near the mux and a few BUFx4, at the
+arrival that the mux output has in the functional mode. In scan mode that net
+carries the same gated scan_clk, so the logic is unchanged, and the cfg flops
+see each shift and core capture pulse together with the core flops that they
+exchange data with.
 
 The top's hold is repaired in sessions that load one corner each. With SS and FF
 in one session, OpenSTA gives the capture side of a generated clock its SS
@@ -812,7 +809,7 @@ Each partition has four chains, and each chain crosses from the rx_clk flops to
 the core_clk flops through a lockup latch. The top joins the 32 partition chains
 in pairs and spreads the top's flops over the resulting 16 chains. No chain ends on
 the first stage of a synchronizer. The chains are stitched after placement, so
-``scan_out`` is tied to 0 in the RTL, where ``scan_in`` feeds only the three
+``scan_out`` is tied to 0 in the RTL, where ``scan_in`` feeds only the two
 capture selects described below.
 
 The flow swaps every DFFHQN for the SDFH of the same drive before placement and
@@ -865,10 +862,10 @@ its raw reset input, so the tester controls the resets from ``rst_n`` and
 ``rx_rst_n``.
 
 In capture (``scan_mode`` = 1, ``scan_en`` = 0) a pattern pulses one group of
-clock domains. Each scan leg of ``clock_ctrl`` has a capture clock gate of its
-own, a ``clock_gate`` (ICGx1) with scan_clk on its clock, ``scan_en`` on its
-test enable and a select from a scan input on its enable. The gates sit on the
-scan legs alone, so the functional clock paths are as they were.
+clock domains. Two capture clock gates in ``clock_ctrl`` choose the group. Each
+is a ``clock_gate`` (ICGx1) with scan_clk on its clock, ``scan_en`` on its test
+enable and a select from a scan input on its enable. They sit on the scan legs
+alone, so the functional clock paths are as they were.
 
 .. list-table:: Capture groups
    :header-rows: 1
@@ -879,37 +876,48 @@ scan legs alone, so the functional clock paths are as they were.
      - Flops that the pulse reaches
    * - core
      - ``scan_in[0]``
-     - the scan input of the core root mux
-     - the top's core_clk flops and, through each partition's ``core_clk``
-       pin, the core flops of every partition
-   * - cfg
-     - ``scan_in[1]``
-     - the scan input of the cfg root mux
-     - the cfg_clk flops, and ``cfg_clk_out``
+     - the scan inputs of the core and cfg root muxes
+     - the top's core_clk and cfg_clk flops, ``cfg_clk_out`` and, through
+       each partition's ``core_clk`` pin, the core flops of every partition
    * - rx
-     - ``scan_in[2]``
+     - ``scan_in[1]``
      - the ``scan_clk`` pins of the eight partitions
      - the rx flops of every partition, which share no path with each other
 
-In shift every gate is open whatever the scan inputs carry. In capture the
+The architecture asks for a capture clock of its own only for domains whose
+capture clocks race. The rx and core trees race: a partition's rx flops see
+the pulse hundreds of picoseconds away from its core flops, so the FIFO
+synchronizers' first stages would launch and capture on one pulse. The core
+and cfg domains do not race. The cfg root's scan input is taken from a tap of
+the core register tree at the functional cfg arrival (section Clocks), so the
+cfg flops are balanced to the core flops in capture as in shift and in the
+functional mode, and their 2:1 paths are timed as in the functional mode. We
+therefore keep them in one group. A separate cfg gate would need its own
+delay chain to reach the core flops, because a tap behind the core gate stays
+still in a cfg capture, and a chain of buffers follows the core trunk poorly
+across corners. In a trial layout with three gates, taken to global route,
+such a chain left the cfg to core paths 117.3 ps short of shift hold at FF.
+
+In shift both gates are open whatever the scan inputs carry. In capture the
 first flop of each chain takes its functional D, so the scan inputs are free,
-and the tester holds the selects on ``scan_in[2:0]`` for the capture cycle. It
+and the tester holds the selects on ``scan_in[1:0]`` for the capture cycle. It
 sets them as it sets every input, by 40% of the period while scan_clk is low,
 and holds them until 40% of the period after the pulse. The gate's latch is
 open while scan_clk is low, so it takes the select at the rising edge, and a
 change in the high phase cuts no pulse. A pattern selects exactly one group.
-With no select high the pulse reaches no flop. A pattern that selects two or
-more groups is not timed and is outside this specification. A domain crossing
-therefore never launches and captures on one pulse. For example, an rx
-capture loads the rx input registers and the rx side of every FIFO
-synchronizer, while the core side keeps the state that was shifted in.
+With no select high the pulse reaches no flop. A pattern that selects both
+groups is not timed and is outside this specification. A crossing between rx
+and core therefore never launches and captures on one pulse. For example, an
+rx capture loads the rx input registers and the rx side of every FIFO
+synchronizer, while the core side keeps the state that was shifted in. A core
+capture clocks the core and cfg flops together, as the functional mode does.
 
 Capture is timed for each group alone. The capture constraints of each level
 take the group from the variable ``CAPTURE_GROUP``. At the top the selected
-group's select is held at 1 by case analysis and the other two at 0. The
+group's select is held at 1 by case analysis and the other at 0. The
 partition alone is timed with the pulse on its ``core_clk`` pin (core group)
 or on its ``scan_clk`` pin (rx group), with the other pin held low. ``make
-check-capture`` times every group for setup and hold at SS and FF, on the
+check-capture`` times both groups for setup and hold at SS and FF, on the
 partition alone, on the top with the partitions' models and flat. It also
 fails when a register clock pin gets a pulse in no group. The tester sets the
 inputs by 40% of the period, holds them until 40% after the pulse, and
@@ -917,11 +925,10 @@ strobes the outputs in the last 10% of the period.
 
 With one pulse for every domain, as before the gates, the synchronizers'
 first stages of the release layouts missed hold flat by up to 96.7 ps at SS
-and 109.4 ps at FF, and the partition alone by 6.9 ps at FF, because a
-partition's rx and core trees differ by hundreds of picoseconds.
+and 109.4 ps at FF, and the partition alone by 6.9 ps at FF.
 
 Outside scan mode scan_clk is held low, so the gates pass nothing and their
-selects do not matter. The functional constraints hold the three selects at
+selects do not matter. The functional constraints hold the two selects at
 0, so that the gates' enables are constants and not unconstrained endpoints.
 
 Floorplan

@@ -197,8 +197,8 @@ check-ir-top:
 # register clock pins that its group leaves without a pulse, and every
 # register must be clocked in one group.
 CAPTURE_GROUPS_fec_port := core rx
-CAPTURE_GROUPS_fec_top := core cfg rx
-CAPTURE_GROUPS_flat := core cfg rx
+CAPTURE_GROUPS_fec_top := core rx
+CAPTURE_GROUPS_flat := core rx
 CAPTURE_RUNS := $(foreach scope,fec_port fec_top flat,$(foreach group,$(CAPTURE_GROUPS_$(scope)),$(scope)-$(group)-SS $(scope)-$(group)-FF))
 port_model = $(PORT_DIR)/fec_port_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
 top_session = CHECK_NETLISTS=$(TOP_NETLIST) CHECK_TOP=fec_top CHECK_BLOCK_LIBS=$(call port_model,$(1)) \

@@ -217,15 +217,9 @@ grt-top: $(TOP_DIR)/6_grt.odb
 route-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
-# The shift-mode cfg clock is delayed to the core flops in a session of the
-# shift constraints, whose clock gates pass their edge as in sign-off's
-# (shift_clock.tcl). The top's hold is then repaired in a session with FF
-# alone (hold.tcl).
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(call top_stamps,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl \
-  $(FLOW_SCRIPTS)/shift_clock.tcl $(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/constraints/fec_top_shift.sdc)
+# The top's hold is repaired in a session with FF alone (hold.tcl)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(call top_stamps,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/hold.tcl)
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
-	$(TOP_STAGE) FLOW_SDC=$(FLOW_ROOT)/constraints/fec_top_shift.sdc FLOW_OPEN_GATES=1 \
-	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_shift_clock.log $(FLOW_SCRIPTS)/shift_clock.tcl
 	$(TOP_STAGE) $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/5_hold.log $(FLOW_SCRIPTS)/hold.tcl
 
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(call top_stamps,$(FLOW_SCRIPTS)/global_route.tcl)
@@ -237,15 +231,13 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(call top_stamps,$(FLOW_SCRIPTS)/d
 
 # The top's ECO reads the extracted parasitics of the routed database and
 # repairs hold with one corner a session, for the reason given in cts.tcl:
-# SS first (with the port buffers and slew), then FF, which routes every net
-# again. The shift-mode cfg clock is no longer tapped from the core register
-# tree here, because that tree lies behind the core capture gate
-# (shift_clock.tcl).
+# SS first (with the port buffers, slew and the shift-mode cfg clock), then
+# FF, which routes every net again
 $(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call top_stamps,$(FLOW_SCRIPTS)/extract.tcl)
 	$(TOP_STAGE) EXTRACT_FROM=7_route $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
 $(TOP_DIR)/7_eco_ss.odb: $(TOP_DIR)/7_route.spef $(call top_stamps,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_tap.tcl)
-	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=SS ECO_TO=7_eco_ss ECO_DETAIL=0 \
+	$(TOP_STAGE) ECO_SPEF=7_route.spef ECO_CORNERS=SS ECO_TO=7_eco_ss ECO_DETAIL=0 ECO_SHIFT_CLOCK=1 \
 	  $(OPENROAD_STAGE) -log $(TOP_DIR)/logs/7_eco_ss.log $(FLOW_SCRIPTS)/eco.tcl
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco_ss.odb

@@ -1,17 +1,16 @@
 // Clock roots, capture clock gates, cfg_clk divider and top-level reset synchronizers
 //
-// In scan mode the core and cfg roots and the partitions' scan clock take
-// scan_clk, each through a capture gate of its own. Every gate is open in
-// shift. In capture the tester raises one group's select for the pulse, so
-// that one pattern clocks the core domains, the cfg domain or the rx
-// domains alone and the domains' trees never race.
+// In scan mode the core and cfg roots take scan_clk through one capture
+// gate and the partitions' scan clock through another. Both gates are open
+// in shift. In capture the tester raises one group's select for the pulse,
+// so that one pattern clocks either the core and cfg domains or the rx
+// domains, whose trees would race.
 module clock_ctrl (
     input  logic core_clk,
     input  logic scan_clk,
     input  logic scan_mode,
     input  logic scan_en,
     input  logic core_select,
-    input  logic cfg_select,
     input  logic rx_select,
     input  logic rst_n,
     output logic core_root,
@@ -26,7 +25,6 @@ module clock_ctrl (
     logic divider;
     logic divided_clk;
     logic core_scan_clk;
-    logic cfg_scan_clk;
 
     // Capture clock gates
     clock_gate u_core_capture_gate (
@@ -34,13 +32,6 @@ module clock_ctrl (
         .enable      (core_select),
         .test_enable (scan_en),
         .gated_clk   (core_scan_clk)
-    );
-
-    clock_gate u_cfg_capture_gate (
-        .clk         (scan_clk),
-        .enable      (cfg_select),
-        .test_enable (scan_en),
-        .gated_clk   (cfg_scan_clk)
     );
 
     clock_gate u_rx_capture_gate (
@@ -87,9 +78,12 @@ module clock_ctrl (
     );
 
     // Cfg root and forwarded clock
+    // The cfg root shares the core group's gated scan clock. After routing
+    // its scan input is moved onto a tap of the core register tree, so that
+    // core and cfg flops stay balanced in shift and capture alike.
     clock_mux u_cfg_mux (
         .clk0    (divided_clk),
-        .clk1    (cfg_scan_clk),
+        .clk1    (core_scan_clk),
         .select  (scan_mode),
         .clk_out (cfg_root)
     );
@@ -106,19 +100,21 @@ module clock_ctrl (
         .reset     (cfg_reset)
     );
 
-    // Capture pulse checks
+    // Scan pulse checks
     // Checks start once a reset has acted, and synthesis drops them. In
-    // capture each group's clock must rise with scan_clk exactly when its
-    // select is high. A rise toggles a flag, and each falling edge of
-    // scan_clk compares the flag with its value at the falling edge before,
-    // so that no check reads a clock in the step where it moves.
+    // scan mode each group's clock must rise with scan_clk in every shift
+    // cycle, and in a capture exactly when its select is high. A rise
+    // toggles a flag, and each falling edge of scan_clk compares the flag
+    // with its value at the falling edge before, so that no check reads a
+    // clock in the step where it moves.
     logic       checks_on;
-    logic       capture;
+    logic       scan_seen;
+    logic       shift_seen;
     logic [2:0] group_clock;
     logic [2:0] group_select;
 
     initial checks_on = 1'b0;
-    initial capture = 1'b0;
+    initial scan_seen = 1'b0;
 
     always_ff @(posedge core_root) begin
         if (core_reset) begin
@@ -127,13 +123,14 @@ module clock_ctrl (
     end
 
     always_ff @(posedge scan_clk) begin
-        capture <= scan_mode && !scan_en;
+        scan_seen <= scan_mode;
+        shift_seen <= scan_en;
     end
 
     assign group_clock = {rx_scan_clk, cfg_root, core_root};
-    assign group_select = {rx_select, cfg_select, core_select};
+    assign group_select = {rx_select, core_select, core_select};
 
-    for (genvar group = 0; group < 3; group++) begin : g_capture_check
+    for (genvar group = 0; group < 3; group++) begin : g_pulse_check
         logic selected;
         logic rise_toggle;
         logic rise_seen;
@@ -142,7 +139,7 @@ module clock_ctrl (
         initial rise_seen = 1'b0;
 
         always_ff @(posedge group_clock[group]) begin
-            if (scan_mode && !scan_en) begin
+            if (scan_mode) begin
                 rise_toggle <= !rise_toggle;
             end
         end
@@ -153,8 +150,8 @@ module clock_ctrl (
 
         always_ff @(negedge scan_clk) begin
             rise_seen <= rise_toggle;
-            if (capture && checks_on) begin
-                assert ((rise_toggle != rise_seen) == selected);
+            if (scan_seen && checks_on) begin
+                assert ((rise_toggle != rise_seen) == (shift_seen || selected));
             end
         end
     end

@@ -89,16 +89,15 @@ module fec_top (
     assign scan_out = '0;
 
     // Clocks and resets
-    // During a capture pulse the first three scan inputs select the clock
-    // groups that it reaches: scan_in[0] core, scan_in[1] cfg, scan_in[2] rx
+    // During a capture pulse the first two scan inputs select the clock
+    // groups that it reaches: scan_in[0] core and cfg, scan_in[1] rx
     clock_ctrl u_clock_ctrl (
         .core_clk    (core_clk),
         .scan_clk    (scan_clk),
         .scan_mode   (scan_mode),
         .scan_en     (scan_en),
         .core_select (scan_in[0]),
-        .cfg_select  (scan_in[1]),
-        .rx_select   (scan_in[2]),
+        .rx_select   (scan_in[1]),
         .rst_n       (rst_n),
         .core_root   (core_root),
         .cfg_root    (cfg_root),

@@ -223,21 +223,20 @@ module fec_top_tb;
     end
   endtask
 
-  // Scan mode. In capture (scan_en low) scan_in[0], scan_in[1] and scan_in[2]
-  // select the core, cfg and rx groups of domains, one group a pulse, and every
-  // reset synchronizer passes its raw input. The functional clocks stop low
+  // Scan mode. In capture (scan_en low) scan_in[0] selects the core and cfg
+  // domains and scan_in[1] the rx domains, one group a pulse, and every reset
+  // synchronizer passes its raw input. The functional clocks stop low
   // while scan_mode changes, so that the clock muxes make no edge of their own.
   localparam realtime SCAN_PERIOD = 10_000.0;
-  localparam logic [2:0] SELECT_NONE = 3'b000;
-  localparam logic [2:0] SELECT_CORE = 3'b001;
-  localparam logic [2:0] SELECT_CFG = 3'b010;
-  localparam logic [2:0] SELECT_RX = 3'b100;
+  localparam logic [1:0] SELECT_NONE = 2'b00;
+  localparam logic [1:0] SELECT_CORE = 2'b01;
+  localparam logic [1:0] SELECT_RX = 2'b10;
 
   // Inputs change at 10% of the period and scan_clk pulses high in its second half
-  task automatic scan_pulse(logic [2:0] select, bit shift = 1'b0, logic [15:0] data = '0);
+  task automatic scan_pulse(logic [1:0] select, bit shift = 1'b0, logic [15:0] data = '0);
     #(SCAN_PERIOD / 10.0);
     scan_en = shift;
-    scan_in = shift ? data : {13'b0, select};
+    scan_in = shift ? data : {14'b0, select};
     #(SCAN_PERIOD * 0.4);
     scan_clk = 1'b1;
     #(SCAN_PERIOD / 2.0);
@@ -246,7 +245,6 @@ module fec_top_tb;
 
   task automatic pulse_groups();
     scan_pulse(SELECT_CORE);
-    scan_pulse(SELECT_CFG);
     scan_pulse(SELECT_RX);
   endtask
 
@@ -309,22 +307,21 @@ module fec_top_tb;
     scan_reset(cycles);
   endtask
 
-  // One capture pulse. Only a cfg capture may move cfg_clk_out and the AXI
-  // outputs, and only a core capture the lanes.
+  // One capture pulse. A core capture must move cfg_clk_out once, and only a
+  // core capture may move the AXI outputs and the lanes.
   function automatic logic [36:0] axi_outputs();
     return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, s_axi_rdata};
   endfunction
 
-  function automatic string capture_name(logic [2:0] select);
+  function automatic string capture_name(logic [1:0] select);
     case (select)
       SELECT_CORE: return "a core capture";
-      SELECT_CFG: return "a cfg capture";
       SELECT_RX: return "an rx capture";
       default: return "a capture with no group selected";
     endcase
   endfunction
 
-  task automatic checked_capture(logic [2:0] select);
+  task automatic checked_capture(logic [1:0] select);
     logic [36:0] axi_before;
     logic [519:0] lanes_before;
     longint edges_before;
@@ -332,9 +329,9 @@ module fec_top_tb;
     lanes_before = {lane_valid, lane_data};
     edges_before = cfg_edges;
     scan_pulse(select);
-    if (cfg_edges - edges_before != (select == SELECT_CFG ? 1 : 0))
+    if (cfg_edges - edges_before != (select == SELECT_CORE ? 1 : 0))
       fail($sformatf("cfg_clk_out rose %0d times in %s", cfg_edges - edges_before, capture_name(select)));
-    if (select != SELECT_CFG && axi_outputs() !== axi_before)
+    if (select != SELECT_CORE && axi_outputs() !== axi_before)
       fail($sformatf("AXI outputs moved in %s, from 0x%h to 0x%h", capture_name(select), axi_before, axi_outputs()));
     if (select != SELECT_CORE && {lane_valid, lane_data} !== lanes_before)
       fail($sformatf("lane outputs moved in %s", capture_name(select)));
@@ -898,7 +895,7 @@ module fec_top_tb;
   endtask
 
   // Capture pulses of one group at a time, between traffic before and after.
-  // A read of SCRATCH held on the AR channel is answered only in cfg captures.
+  // A read of SCRATCH held on the AR channel is answered only in core captures.
   // A row with cw_start held on every rx input is written only in rx captures,
   // so each port counts one alignment error for every such row after its first.
   // A core capture with rst_n low clears the lane registers. Shift cycles at
@@ -929,12 +926,11 @@ module fec_top_tb;
     for (int p = 0; p < PORTS; p++) rx_present[p] = 1'b1;
     for (int round = 0; round < CAPTURE_ROUNDS; round++) begin
       checked_capture(SELECT_NONE);
-      checked_capture(SELECT_CORE);
       checked_capture(SELECT_RX);
-      checked_capture(SELECT_CFG);
+      checked_capture(SELECT_CORE);
     end
     if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'h5CA7_C0DE)
-      fail($sformatf("read of SCRATCH held over %0d cfg captures: rvalid %b, rdata 0x%08h",
+      fail($sformatf("read of SCRATCH held over %0d core captures: rvalid %b, rdata 0x%08h",
                      CAPTURE_ROUNDS, s_axi_rvalid, s_axi_rdata));
 
     // The last round takes the response and writes the last held row. Its
@@ -943,10 +939,9 @@ module fec_top_tb;
     u_axi.drive_read(1'b0, REG_SCRATCH, 1'b1);
     for (int p = 0; p < PORTS; p++) rx_present[p] = 1'b0;
     checked_capture(SELECT_NONE);
-    checked_capture(SELECT_CORE);
     checked_capture(SELECT_RX);
-    checked_capture(SELECT_CFG);
-    if (s_axi_rvalid !== 1'b0) fail("rvalid still high after a cfg capture with rready high");
+    checked_capture(SELECT_CORE);
+    if (s_axi_rvalid !== 1'b0) fail("rvalid still high after a core capture with rready high");
     u_axi.drive_read(1'b0, REG_SCRATCH, 1'b0);
     leave_scan_mode(1'b0);
     core_wait(16);
@@ -966,7 +961,6 @@ module fec_top_tb;
     if (lane_data === '0) fail("no lane register holds a word before the reset captures");
     checked_capture(SELECT_NONE);
     checked_capture(SELECT_RX);
-    checked_capture(SELECT_CFG);
     checked_capture(SELECT_CORE);
     if (lane_data !== '0 || lane_valid !== '0) fail("a core capture with rst_n low left a lane register set");
 
@@ -997,8 +991,8 @@ module fec_top_tb;
     for (int k = 0; k < 8; k++) begin
       lanes_before = {lane_valid, lane_data};
       edges = cfg_edges;
-      scan_pulse(SELECT_NONE, 1'b1, {16'($urandom) & 16'hFFF8} | 16'(k));
-      if (cfg_edges != edges + 1) fail($sformatf("cfg_clk_out did not rise in a shift cycle with scan_in[2:0] = %03b", 3'(k)));
+      scan_pulse(SELECT_NONE, 1'b1, {16'($urandom) & 16'hFFFC} | 16'(k % 4));
+      if (cfg_edges != edges + 1) fail($sformatf("cfg_clk_out did not rise in a shift cycle with scan_in[1:0] = %02b", 2'(k % 4)));
       if (k == 0 && {lane_valid, lane_data} === lanes_before) fail("lane registers held in a shift cycle");
     end
 

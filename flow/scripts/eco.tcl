@@ -140,12 +140,12 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # Shift-mode cfg clock
-# In shift mode the cfg clock mux passed scan_clk straight from its pin, so
-# the cfg flops saw their edge 530 ps before the core flops, which the core
-# register tree delays. Its scan input is taken instead from the register
-# tree (which carries scan_clk in scan mode) at the arrival that the mux
-# output has in the functional mode. In scan mode that net carries the same
-# clock, so the logic is unchanged.
+# In scan mode the cfg clock mux passed the core capture gate's output
+# straight from beside the scan_clk pin, so the cfg flops saw their edge
+# 530 ps before the core flops, which the core register tree delays. Its
+# scan input is taken instead from the register tree (which carries the
+# same gated scan_clk in scan mode) at the arrival that the mux output has
+# in the functional mode, so the logic is unchanged.
 if {[info exists ::env(ECO_SHIFT_CLOCK)] && $::env(ECO_SHIFT_CLOCK)} {
   source [file join [file dirname [info script]] clock_tap.tcl]
   set dbu [$block getDbUnitsPerMicron]
@@ -154,8 +154,15 @@ if {[info exists ::env(ECO_SHIFT_CLOCK)] && $::env(ECO_SHIFT_CLOCK)} {
       foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
       set driver ""
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-      set net [[$driver findITerm A] getNet]
+      if {$driver eq ""} { return 0 }
+      set master [[$driver getMaster] getName]
+      if {[string match BUF* $master]} {
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        return 0
+      }
     }
     return 0
   }

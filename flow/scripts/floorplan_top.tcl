@@ -145,7 +145,7 @@ set_io_pin_constraint -pin_names $west_pins -region left:$strip_bottom-$strip_to
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.192 -corner_avoidance 2.16
 
 # Capture clock gates
-# The three gates on scan_clk stand on the row nearest its pin, 8 to 14 um
+# The two gates on scan_clk stand on the row nearest its pin, 8 to 11 um
 # in, clear of the row's end cap and first taps and of the core_clk mux
 # that placement puts 4 um in. Every scan clock leaves from them.
 set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
@@ -172,8 +172,8 @@ foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
   incr gate_x 3000
   incr gates
 }
-if {$gates != 3} {
-  error "found $gates clock gates on scan_clk, not 3"
+if {$gates != 2} {
+  error "found $gates clock gates on scan_clk, not 2"
 }
 
 write_db [file join $build_dir 2_floorplan.odb]

@@ -1,7 +1,7 @@
 # Hold repair of the top after its clock tree, with FF alone loaded
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage [file join $build_dir 5_2_cts.odb] {FF}
+load_stage [file join $build_dir 5_1_cts.odb] {FF}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_wire_rc -clock -layer M6
 set ::clock_tree_built 1

@@ -179,19 +179,19 @@ $(RUN)/capture.log: $(BUILD)/fec_top/groups.txt $(RUN)/obj/V$(TESTBENCH) FORCE
 	  || { echo "ERROR simulation ended with status $$?"; echo "SCAN FAIL"; } >> $@
 
 # Fault: the top netlist with the enable of FAULT_GROUP's capture gate tied
-# high. Every capture of another group, and the one with no group, must then
+# high. The capture of the other group, and the one with no group, must then
 # move that group's flops and no others. The groups come from the intact netlist.
 FAULT_GROUP ?= rx
 CAPTURE_FAULT_RUN := $(BUILD)/fec_top_capture_fault
 CAPTURE_FAULT_NETLISTS := $(CAPTURE_FAULT_RUN)/netlist.v $(PORT_NETLIST)
 SOURCES_fec_top_capture_fault := $(CAPTURE_FAULT_NETLISTS)
-other_groups = $(filter-out $(FAULT_GROUP),core cfg rx)
+other_group = $(filter-out $(FAULT_GROUP),core rx)
 
 capture-fault: $(CAPTURE_FAULT_RUN)/capture.log
 	@grep -E '^(ERROR|capture|  |SCAN)' $<
 	@[ "$(call verdict,$<)" = "SCAN FAIL" ] \
-	  && [ $$(grep -cE '^  $(FAULT_GROUP) flops changed in a' $<) -eq 3 ] \
-	  && ! grep -qE '^  ($(word 1,$(other_groups))|$(word 2,$(other_groups))) flops changed|^  no ' $< \
+	  && [ $$(grep -cE '^  $(FAULT_GROUP) flops changed in a' $<) -eq 2 ] \
+	  && ! grep -qE '^  $(other_group) flops changed|^  no ' $< \
 	  || { echo "FAULT MISSED: the open $(FAULT_GROUP) capture gate was not the one fault seen"; exit 1; }
 	@echo "FAULT SEEN: $(FAULT_GROUP) capture gate enable tied high, capture simulation failed"
 

@@ -2,15 +2,15 @@
 #
 # Each flop's clock net is traced back through buffers, inverters, muxes and
 # the functional clock gates to the capture gate that feeds it. A capture gate
-# is a clock gate at the top whose enable comes from scan_in[0] (core),
-# scan_in[1] (cfg) or scan_in[2] (rx) through buffers alone, and whose test
-# enable comes from scan_en. A flop that reaches no capture gate, or more than
-# one, stops the script.
+# is a clock gate at the top whose enable comes from scan_in[0] (core, which
+# also clocks the cfg domain) or scan_in[1] (rx) through buffers alone, and
+# whose test enable comes from scan_en. A flop that reaches no capture gate,
+# or more than one, stops the script.
 
 lassign $argv map_path top_netlist port_netlist top_chains port_chains
 set model_paths [lrange $argv 5 end]
 
-set groups {core cfg rx}
+set groups {core rx}
 set errors 0
 
 proc complain {message} {
@@ -160,7 +160,7 @@ foreach key [array names master "fec_top,*"] {
   set name [string range $key 8 end]
   if {![string match ICG* $master($key)]} continue
   set select [buffered_source fec_top $pins(fec_top,$name,ENA)]
-  if {![regexp {^port:scan_in\[([0-2])\]$} $select -> index]} continue
+  if {![regexp {^port:scan_in\[([01])\]$} $select -> index]} continue
   set group [lindex $groups $index]
   if {[info exists gate_name($group)]} {
     complain "two capture gates take scan_in\[$index\]: $gate_name($group) and $name"
@@ -171,7 +171,7 @@ foreach key [array names master "fec_top,*"] {
     complain "capture gate $name does not take scan_en on its test enable"
   }
 }
-foreach group $groups index {0 1 2} {
+foreach group $groups index {0 1} {
   if {![info exists gate_name($group)]} {
     complain "no clock gate takes its enable from scan_in\[$index\], so the $group group has no capture gate"
   }
@@ -192,9 +192,11 @@ proc group_of {sources} {
 }
 
 # Fixed points of the specification
+# The cfg domain shares the core capture gate, since its scan clock is taken
+# from the core register tree
 foreach output {cfg_clk_out} {
-  if {[group_of [clock_sources fec_top $output]] ne "cfg"} {
-    complain "$output is fed from [clock_sources fec_top $output], not from the cfg capture gate alone"
+  if {[group_of [clock_sources fec_top $output]] ne "core"} {
+    complain "$output is fed from [clock_sources fec_top $output], not from the core capture gate alone"
   }
 }
 
@@ -273,7 +275,7 @@ foreach group $groups {
   set count(partitions,$group) 0
 }
 set map [open $map_path.tmp w]
-foreach group $groups index {0 1 2} {
+foreach group $groups index {0 1} {
   puts $map "gate $group $gate_name($group) scan_in\[$index\]"
 }
 dict for {chain elements} $top_list {

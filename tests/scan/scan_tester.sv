@@ -179,8 +179,8 @@ module scan_tester #(
   // Capture groups of the chain positions, written from the netlists by
   // capture_groups.tcl: one line "chain K N", then a line "GROUP NAME" for
   // each of its N flops from scan_in on
-  localparam int GROUPS = 3;
-  localparam string GROUP_NAMES [GROUPS + 1] = '{"core", "cfg", "rx", "none"};
+  localparam int GROUPS = 2;
+  localparam string GROUP_NAMES [GROUPS + 1] = '{"core", "rx", "none"};
 
   bit capture_mode;
   string group_path;
@@ -257,7 +257,7 @@ module scan_tester #(
   // scan_en low and the selected group's scan input high, unloaded while the
   // next one is loaded. A flop outside the group must unload what was loaded.
   task automatic capture_test();
-    logic [2:0] select;
+    logic [1:0] select;
     int selected;
     int position;
     int group;
@@ -309,9 +309,9 @@ module scan_tester #(
             verdict = "FAIL";
         if (verdict == "FAIL")
           errors++;
-        $display("capture %s: core flops %0d changed %0d, cfg flops %0d changed %0d, rx flops %0d changed %0d %s",
+        $display("capture %s: core flops %0d changed %0d, rx flops %0d changed %0d %s",
                  GROUP_NAMES[selected < 0 ? GROUPS : selected], sizes[0], changed[0], sizes[1], changed[1],
-                 sizes[2], changed[2], verdict);
+                 verdict);
         for (int g = 0; g < GROUPS; g++) begin
           if (g != selected && changed[g] > 0)
             $display("  %s flops changed in a %s capture, first %s (chain %0d position %0d)", GROUP_NAMES[g],
@@ -327,12 +327,12 @@ module scan_tester #(
         if (n < longest)
           sent[k][n] = next_sent[k][n];
 
-      // Capture, core, cfg and rx in turn, then with no group selected. The
+      // Capture, core and rx in turn, then with no group selected. The
       // inputs change while scan_clock is low.
-      select = pattern < GROUPS ? 3'b001 << pattern : 3'b000;
+      select = pattern < GROUPS ? 2'b01 << pattern : 2'b00;
       scan_enable = 1'b0;
       scan_in = '0;
-      scan_in[2:0] = select;
+      scan_in[1:0] = select;
       #(HALF_PERIOD) scan_clock = 1'b1;
       #(HALF_PERIOD) scan_clock = 1'b0;
       scan_enable = 1'b1;
