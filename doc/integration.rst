@@ -482,53 +482,52 @@ pins pulsed at once it had missed capture hold by 1.9 ps at SS and 6.9 ps at
 FF, and the flat layout by up to 96.7 ps at SS and 109.4 ps at FF (Design
 review, case S2).
 
-The top with the gates has not been routed yet. A first trial took it
-through its clock tree and global route on the release partition, and its
-figures below rest on wires estimated from the global route, so they are
-estimates. No synchronizer first stage misses in any group. The misses of the
-core group at FF lie between core flops of the top (the cfg_clk divider into
-its chain neighbour's scan input, the elastic-store registers into their
-memories). The layout has not been through the ECO rounds after routing,
-which repair hold at FF, and in the functional mode it still misses hold by
-60.4 ps at FF.
+The top with the two gates has not been signed off. A trial took it through
+routing and the top's SS ECO round on the release partition, but not through
+the FF round. Until the SS round, the cfg mux takes the core gate's output
+beside the ``scan_clk`` pin, so in shift and in a core capture the cfg flops
+see the pulse about 530 ps before the core flops, and the cfg to core paths
+miss hold by up to 487.3 ps at SS, as the release layout does before its ECO. The ECO's tap on the core
+register tree (455.0 ps with two BUFx4 in the trial, for 519.0 ps wanted)
+removes every one of those misses. The figures below rest on wires estimated
+from the global route, and 863 nets that the ECO added or changed have no
+parasitics in them, so they are estimates. The misses at FF are paths
+between core flops of the top (the cfg_clk divider into ``reset_seen``, the
+column counters and the elastic stores). The divider path also misses in the
+functional mode (by 54.5 ps at global route), where the FF round repairs
+hold. No synchronizer first stage and no cfg flop is among them.
 
-.. list-table:: Capture timing of the trial top at global route (estimates)
+.. list-table:: Timing of the trial top after the SS ECO round (estimates)
    :header-rows: 1
 
    * - Scope
-     - Group
+     - Mode and group
      - Hold WNS at SS (ps)
      - Hold WNS at FF (ps)
      - Hold misses at FF
-   * - fec_top on the partition models
-     - core
-     - +18.4
-     - -46.9
-     - 34
-   * - fec_top on the partition models
-     - cfg
-     - +28.1
-     - +6.9
-     - 0
    * - Flat
-     - core
-     - +5.5
-     - -46.5
-     - 55
+     - capture, core
+     - +9.7
+     - -38.0
+     - 38
    * - Flat
-     - cfg
-     - +28.1
-     - +6.9
-     - 0
+     - shift
+     - +9.7
+     - -38.0
+     - 38
    * - Flat
-     - rx
+     - capture, rx
      - +32.8
      - +7.1
      - 0
+   * - fec_top on the partition models
+     - capture, core
+     - +11.5
+     - -39.1
+     - 34
 
-Setup has over 4.3 ns of slack in every group. In an rx capture the pulse
-reaches no register of the top, so the top on the models has only the paths
-from its inputs to its outputs there.
+The rx row is from the global route, before the ECO. Setup has over 2.1 ns
+of slack in shift and over 4.3 ns in capture.
 
 Power
 =====

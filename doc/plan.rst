@@ -889,7 +889,7 @@ capture clocks race. The rx and core trees race: a partition's rx flops see
 the pulse hundreds of picoseconds away from its core flops, so the FIFO
 synchronizers' first stages would launch and capture on one pulse. The core
 and cfg domains do not race. The cfg root's scan input is taken from a tap of
-the core register tree at the functional cfg arrival (section Clocks), so the
+the core register tree at the functional cfg arrival (section Clock trees), so the
 cfg flops are balanced to the core flops in capture as in shift and in the
 functional mode, and their 2:1 paths are timed as in the functional mode. We
 therefore keep them in one group. A separate cfg gate would need its own
