@@ -525,9 +525,15 @@ hold. No synchronizer first stage and no cfg flop is among them.
      - +11.5
      - -39.1
      - 34
+   * - fec_top on the partition models
+     - capture, rx
+     - +4,194.6
+     - +4,111.6
+     - 0
 
-The rx row is from the global route, before the ECO. Setup has over 2.1 ns
-of slack in shift and over 4.3 ns in capture.
+Setup has over 2.1 ns of slack in shift and over 4.0 ns in capture. In an rx
+capture the pulse reaches no register of the top, so the top on the models
+has only the paths from its inputs to its outputs there.
 
 Power
 =====
