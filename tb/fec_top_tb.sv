@@ -243,8 +243,11 @@ module fec_top_tb;
     scan_clk = 1'b0;
   endtask
 
+  // One core capture, then two rx captures in consecutive scan cycles, so
+  // that the partitions' scan_clk pins also see the scan period
   task automatic pulse_groups();
     scan_pulse(SELECT_CORE);
+    scan_pulse(SELECT_RX);
     scan_pulse(SELECT_RX);
   endtask
 
