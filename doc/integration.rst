@@ -13,6 +13,12 @@ fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
 The block is not signed off. Each figure below names the run that made it.
+These notes describe release 1.0 unless a passage names run capture-1. The
+commits after the release add a capture clock gate for each group of
+domains (section Scan). Their layouts are those of run capture-1: the
+release partition under a top built again from synthesis, whose figures
+stand in the README and in the capture passages below. The hand-off views
+of capture-1 name its commit, 1ec676da83c9.
 The release 1.0 layouts are those of run clean-6, one ``make signoff`` from a
 clean checkout of the release commit. They are identical to the layouts of two
 earlier runs, the partition of run clean-5 and the top of run top-n3, on which
@@ -476,64 +482,72 @@ in the capture constraints of each level.
      - +4,668.3
      - +8.8
      - 0
-
-The partition figures are those of the release partition. With both of its
-pins pulsed at once it had missed capture hold by 1.9 ps at SS and 6.9 ps at
-FF, and the flat layout by up to 96.7 ps at SS and 109.4 ps at FF (Design
-review, case S2).
-
-The top with the two gates has not been signed off. A trial took it through
-routing and the top's SS ECO round on the release partition, but not through
-the FF round. Until the SS round, the cfg mux takes the core gate's output
-beside the ``scan_clk`` pin, so in shift and in a core capture the cfg flops
-see the pulse about 530 ps before the core flops, and the cfg to core paths
-miss hold by up to 487.3 ps at SS, as the release layout does before its ECO. The ECO's tap on the core
-register tree (455.0 ps with two BUFx4 in the trial, for 519.0 ps wanted)
-removes every one of those misses. The figures below rest on wires estimated
-from the global route, and 863 nets that the ECO added or changed have no
-parasitics in them, so they are estimates. The misses at FF are paths
-between core flops of the top (the cfg_clk divider into ``reset_seen``, the
-column counters and the elastic stores). The divider path also misses in the
-functional mode (by 54.5 ps at global route), where the FF round repairs
-hold. No synchronizer first stage and no cfg flop is among them.
-
-.. list-table:: Timing of the trial top after the SS ECO round (estimates)
-   :header-rows: 1
-
-   * - Scope
-     - Mode and group
-     - Hold WNS at SS (ps)
-     - Hold WNS at FF (ps)
-     - Hold misses at FF
+   * - fec_top on the partition models
+     - core
+     - SS
+     - +4,321.6
+     - +28.8
+     - 0
+   * - fec_top on the partition models
+     - core
+     - FF
+     - +4,475.7
+     - +7.5
+     - 0
+   * - fec_top on the partition models
+     - rx
+     - SS
+     - +4,321.6
+     - +4,182.1
+     - 0
+   * - fec_top on the partition models
+     - rx
+     - FF
+     - +4,475.7
+     - +4,101.2
+     - 0
    * - Flat
-     - capture, core
-     - +9.7
-     - -38.0
-     - 38
+     - core
+     - SS
+     - +4,323.5
+     - +13.4
+     - 0
    * - Flat
-     - shift
-     - +9.7
-     - -38.0
-     - 38
+     - core
+     - FF
+     - +4,393.4
+     - +4.2
+     - 0
    * - Flat
-     - capture, rx
+     - rx
+     - SS
+     - +4,325.6
      - +32.8
+     - 0
+   * - Flat
+     - rx
+     - FF
+     - +4,477.1
      - +7.1
      - 0
-   * - fec_top on the partition models
-     - capture, core
-     - +11.5
-     - -39.1
-     - 34
-   * - fec_top on the partition models
-     - capture, rx
-     - +4,194.6
-     - +4,111.6
-     - 0
 
-Setup has over 2.1 ns of slack in shift and over 4.0 ns in capture. In an rx
-capture the pulse reaches no register of the top, so the top on the models
-has only the paths from its inputs to its outputs there.
+The figures are those of run capture-1, whose partition is the release
+partition. Every register clock pin of each scope is pulsed in one group.
+In an rx capture the pulse reaches no register of the top, so the top on
+the models has only the paths from its inputs to its outputs there. With
+both of the partition's pins pulsed at once, as in release 1.0, the
+partition had missed capture hold by 1.9 ps at SS and 6.9 ps at FF, and
+the flat layout by up to 96.7 ps at SS and 109.4 ps at FF (Design review,
+case S2).
+
+In capture-1 the top meets the functional and shift modes too: sign-off
+reads +87.5 ps of setup at SS and +7.5 ps of hold at FF (+28.8 ps at SS)
+on the partition models, and flat timing +13.4 ps of hold at SS and
++4.2 ps at FF in both modes. Until the top's SS ECO round the cfg mux takes
+the core gate's output beside the ``scan_clk`` pin, so the cfg flops would
+see the pulse about 530 ps before the core flops; the ECO's tap on the core
+register tree, as in the release, removes those misses. The run record
+"Capture clocks" gives the trials that led here.
 
 Power
 =====
@@ -641,13 +655,14 @@ Open items
      - The ECO rounds of the top still repair hold on the parasitics of the
        round before, not on those of the last route.
    * - Capture mode
-     - Hold -96.7 ps at SS and -109.4 ps at FF flat, -1.9 ps and
-       -6.9 ps in the partition alone (top-n3, clean-5)
+     - Release 1.0: hold -96.7 ps at SS and -109.4 ps at FF flat, -1.9 ps
+       and -6.9 ps in the partition alone (top-n3, clean-5). Capture-1:
+       met in each group, lowest hold +4.2 ps flat at FF
      - Capture per domain
-     - The domains race at the rx FIFOs and the reset synchronizers, 56
-       endpoints flat at each corner. Per-domain capture clock
-       enables need an RTL change, which is not built (Design review, case
-       S2).
+     - In release 1.0 the domains race at the rx FIFOs and the reset
+       synchronizers, 56 endpoints flat at each corner. The capture clock
+       gates of the later commits remove the race (Design review, case
+       S2); capture-1 is not a clean-checkout run.
    * - Size
      - 59,906 cells in a partition at synthesis (clean-5)
      - About 26,000

@@ -325,6 +325,42 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck)
      - 3,270 standard cells (22,995 cells)
+   * - s2-three (capture gates for core, cfg and rx; top on clean-6's partition)
+     - fec_top
+     - global route (shift hold between cfg and core -117.3 ps at FF flat; withdrawn)
+     - 
+     - 
+     - 
+     - not recorded
+     - not run
+     - 
+   * - s2-two (capture gates for core with cfg, and rx; top on clean-6's partition)
+     - fec_top
+     - SS ECO round (flat capture hold of the core group -38.0 ps at FF before the FF round; the FF round stopped for memory)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - capture-1 (capture gates; clean-6's partition, its first ECO round rebuilt byte for byte; sign-off run repeated after the bench fix)
+     - fec_port
+     - sign-off (OPEN: power and ir stopped by the tool)
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,703 standard cells (61,752 cells)
+   * - capture-1 (``make signoff`` on a fresh clone of the change: top from synthesis)
+     - fec_top
+     - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
+     - +87.5
+     - 0
+     - +7.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,291 standard cells (23,246 cells)
 
 Records:
 
@@ -376,6 +412,9 @@ Records:
   ``make signoff`` from a fresh clone of the release commit, whose databases
   are identical to those of clean-5 and top-n3, and the hand-off views
   written from it.
+* "Capture clocks": a capture clock gate for each group of domains, the
+  trial with three groups and why two were kept, and run capture-1 of both
+  levels with the gates.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.
