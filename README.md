@@ -32,7 +32,7 @@ under the changed ECO script and whose later stages make was told were up
 to date (`make -t`), and `make signoff` built the top from synthesis on a
 fresh clone of commit 1ec676d. The hand-off views of capture-1 were written
 by `make handoff RUN_NAME=capture-1` from a second clean checkout of that
-commit and name it (1ec676da83c9). Neither level reads SIGNOFF PASS:
+commit and name it (1ec676da83c9), and every read-back passes. Neither level reads SIGNOFF PASS:
 
 - `fec_port` reads **OPEN** in capture-1: 26 checks pass, and power and ir
   are open because the sign-off command stops on the locked SRAM power
@@ -180,13 +180,14 @@ run record "Release 1.0" gives the details. In short:
 - The monolithic proof of the solver's pending flag stays undecided in
   `make mutant-proofs`; the split proof decides mutant 104.
 - CI passed in 20 min 35 s on the release commit, against the 20-minute
-  aim; most of it is the mutant runs. A rehearsal of `.ci/run` on a fresh
-  clone of commit 1ec676d with an empty HOME passed in 29 min 56 s while
-  the layout runs of capture-1 shared the machine (115 min of CPU time,
-  against 86 min for the release commit's rehearsal). The capture commits
-  add a bench run at the top (`test=scan_capture`) and a longer scan reset,
-  which every mutant run repeats; its time on an idle machine was not
-  measured.
+  aim; most of it is the mutant runs. On the capture commits CI is slower:
+  a rehearsal of `.ci/run` on a fresh clone of commit 833b81c with an empty
+  HOME passed in 27 min 16 s on an otherwise idle machine (29 min 56 s on
+  commit 1ec676d beside the layout runs of capture-1). Each bench run takes
+  about twice its wall time of the release commit for the same simulated
+  time (the partition's eleven runs 75 s against 123 s in the bench check),
+  and the top's mutant runs repeat one more run (`test=scan_capture`). The
+  cause of the slower simulation is not found yet.
 
 ## Layout of the repository
 
