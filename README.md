@@ -187,7 +187,11 @@ run record "Release 1.0" gives the details. In short:
   about twice its wall time of the release commit for the same simulated
   time (the partition's eleven runs 75 s against 123 s in the bench check),
   and the top's mutant runs repeat one more run (`test=scan_capture`). The
-  cause of the slower simulation is not found yet.
+  scan pulse checks in `clock_ctrl` are a large part of it: in two runs of
+  the partition's bench check one after the other, it took 220 s with them
+  and 163 s on a copy without them (test=axi 7.3 s against 4.8 s of wall
+  time). Moving them out of the RTL changes the top's synthesis input, so
+  it waits for the next layout of the top.
 
 ## Layout of the repository
 
