@@ -56,18 +56,20 @@ early: $(PORT_DIR)/4_place.odb $(TOP_DIR)/results/1_2_yosys.v
 
 # Continuous integration: function, the partition through global placement,
 # its floorplan and constraint checks, and both levels' early sign-off. The
-# two halves share no files, so .ci/run gives them a job each.
+# two halves share no files, so .ci/run gives them a job each. The mutant
+# draw takes most of the time, so its half starts it first and leaves the
+# bench to the other.
 .PHONY: ci-function ci-layout
 ci: ci-function ci-layout
 ci-function:
 	$(MAKE) model
-	$(MAKE) bench
 	$(MAKE) mutants
 	$(MAKE) checks
 ci-layout:
 	$(MAKE) check-port
 	$(MAKE) check-floorplan-fault
 	$(MAKE) early
+	$(MAKE) bench
 	$(MAKE) coverage
 
 # Full sign-off from a clean checkout: both levels to GDS and their views,

@@ -179,19 +179,20 @@ run record "Release 1.0" gives the details. In short:
   (Design review, case T2).
 - The monolithic proof of the solver's pending flag stays undecided in
   `make mutant-proofs`; the split proof decides mutant 104.
-- CI passed in 20 min 35 s on the release commit, against the 20-minute
-  aim; most of it is the mutant runs. On the capture commits CI is slower:
-  a rehearsal of `.ci/run` on a fresh clone of commit 833b81c with an empty
-  HOME passed in 27 min 16 s on an otherwise idle machine (29 min 56 s on
-  commit 1ec676d beside the layout runs of capture-1). Each bench run takes
-  about twice its wall time of the release commit for the same simulated
-  time (the partition's eleven runs 75 s against 123 s in the bench check),
-  and the top's mutant runs repeat one more run (`test=scan_capture`). The
-  scan pulse checks in `clock_ctrl` are a large part of it: in two runs of
-  the partition's bench check one after the other, it took 220 s with them
-  and 163 s on a copy without them (test=axi 7.3 s against 4.8 s of wall
-  time). Moving them out of the RTL changes the top's synthesis input, so
-  it waits for the next layout of the top.
+- CI time follows the machine more than the design. CI passed in 20 min 35
+  s on the release commit, and in 27 min 34 s on a later commit that
+  changed only documents; on the capture commits it passed in 26 min 4 s.
+  Most of it is the top's mutant draw (921 s in a rehearsal on commit
+  8b16f7c, whose RTL is the release's, and 1224 s on commit 833b81c). The
+  CI target now starts the mutant draw at once and runs the bench in the
+  other half. In builds of both RTL versions side by side on one machine,
+  the bench model takes the same time (about 40 s to verilate and 70 s to
+  compile), and the capture version's runs take about 15% longer (test=axi
+  5.4 s against 4.6 s, test=syndromes 2.8 s against 2.4 s), which the
+  capture gates and the scan pulse checks in `clock_ctrl` share. The
+  earlier reading of 220 s against 163 s for the partition's bench check
+  came from two runs on a loaded machine and is not borne out by these
+  builds.
 
 ## Layout of the repository
 
