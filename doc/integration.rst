@@ -18,7 +18,9 @@ commits after the release add a capture clock gate for each group of
 domains (section Scan). Their layouts are those of run capture-1: the
 release partition under a top built again from synthesis, whose figures
 stand in the README and in the capture passages below. The hand-off views
-of capture-1 name its commit, 1ec676da83c9.
+of capture-1 name its commit, 1ec676da83c9. Run clean-7, one
+``make signoff`` from a clean checkout of commit 89e7975, rebuilt those
+layouts byte for byte, so capture-1's figures are also clean-7's.
 The release 1.0 layouts are those of run clean-6, one ``make signoff`` from a
 clean checkout of the release commit. They are identical to the layouts of two
 earlier runs, the partition of run clean-5 and the top of run top-n3, on which
@@ -662,7 +664,8 @@ Open items
      - In release 1.0 the domains race at the rx FIFOs and the reset
        synchronizers, 56 endpoints flat at each corner. The capture clock
        gates of the later commits remove the race (Design review, case
-       S2); capture-1 is not a clean-checkout run.
+       S2); run clean-7 rebuilt capture-1's layouts from a clean
+       checkout.
    * - Size
      - 59,906 cells in a partition at synthesis (clean-5)
      - About 26,000

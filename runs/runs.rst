@@ -361,6 +361,24 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck)
      - 3,291 standard cells (23,246 cells)
+   * - clean-7 (``make signoff``, fresh clone of 89e7975 with an empty build folder; databases identical to capture-1)
+     - fec_port
+     - sign-off (OPEN: power and ir stopped by the tool)
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,703 standard cells (61,752 cells)
+   * - clean-7
+     - fec_top
+     - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
+     - +87.5
+     - 0
+     - +7.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,291 standard cells (23,246 cells)
 
 Records:
 
@@ -415,6 +433,10 @@ Records:
 * "Capture clocks": a capture clock gate for each group of domains, the
   trial with three groups and why two were kept, and run capture-1 of both
   levels with the gates.
+* "Clean run of the capture commits": run clean-7, one ``make signoff``
+  from a fresh clone of the capture commits, whose databases are
+  capture-1's; the tool rows tried again, every planted fault of our own
+  checks, and the CI split.
 
 * "First synthesis and placement of the partition": size, the choice of ``NUM_EVU`` and the
   scan-enable fan-out that cost 650 ps at placement.

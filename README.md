@@ -15,86 +15,85 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` and `fec_port` of run capture-1 after detailed routing and fill:
+`fec_top` and `fec_port` of run clean-7 after detailed routing and fill:
 the eight partitions in one row along the south edge, the elastic store
 macros and the top's logic on the north strip; in the partition the FIFO
 macros in the south corners and the codeword buffer macros on the west and
 east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
-**Status: not signed off.** Release 1.0 is commit f3e4d7c, whose layouts
-are those of run clean-6, one `make signoff` from a fresh clone of that
-commit with an empty HOME (6 h 18 min); its hand-off views name it
-(f3e4d7c79722). The commits after it add a capture clock gate for each group
-of domains (Design review, case S2; run record "Capture clocks"). Their
-layouts are those of run capture-1, which is not a clean-checkout run: its
-partition is clean-6's, whose first ECO round was rebuilt byte for byte
-under the changed ECO script and whose later stages make was told were up
-to date (`make -t`), and `make signoff` built the top from synthesis on a
-fresh clone of commit 1ec676d. The hand-off views of capture-1 were written
-by `make handoff RUN_NAME=capture-1` from a second clean checkout of that
-commit and name it (1ec676da83c9), and every read-back passes. Neither level reads SIGNOFF PASS:
+**Status: not signed off.** The layouts are those of run clean-7, one
+`make signoff` from a fresh clone of commit 89e7975 with an empty HOME and
+an empty build folder (6 h 14 min). That commit holds the capture clock
+gates, one for each group of domains (Design review, case S2; run record
+"Capture clocks"). Every database of clean-7 is byte for byte that of run
+capture-1, whose top was built from synthesis on clean-6's partition, so
+capture-1's figures stand for the clean checkout (run record "Clean run of
+the capture commits"). The hand-off views of clean-7 were not written;
+those of capture-1 come from the same databases and name commit
+1ec676da83c9. Release 1.0 (commit f3e4d7c, run clean-6)
+has no capture gates. Neither level reads SIGNOFF PASS:
 
-- `fec_port` reads **OPEN** in capture-1: 26 checks pass, and power and ir
+- `fec_port` reads **OPEN** in clean-7: 26 checks pass, and power and ir
   are open because the sign-off command stops on the locked SRAM power
   offsets (tool rows, tried again with signoff 1.6d; our own drop analysis
   stands in).
-- `fec_top` reads **OPEN** in capture-1: 26 checks pass, `clocks`,
+- `fec_top` reads **OPEN** in clean-7: 26 checks pass, `clocks`,
   `routing`, `drc`, `lvs` and `macros` included, and power, ir (the same
   tool rows) and `levels` (the partition is OPEN) are open.
 - `signoff run --release` refused both levels of release 1.0 on power and
-  ir, and the top on levels too. It was not run on capture-1.
+  ir, and the top on levels too. It was not run on clean-7.
 
 The hold buffers meet 8% at both levels (3.39% and 6.70%), the port
 register spread is met (30.2 ps at SS against 47.1 ps), and with the
 capture gates capture-mode hold is met at each level and flat. Still open:
 core_clk insertion (703.9 to 728.0 ps against 545 to 595 ps). The run
-records "Release 1.0" and "Capture clocks" give the details.
+records "Release 1.0", "Capture clocks" and "Clean run of the capture
+commits" give the details.
 
 ## Targets and results
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
-estimates. Figures are those of run capture-1: the sign-off command's
-recorded runs of both levels, and our own checks on the same layouts. The
-partition's layout is that of clean-6.
+estimates. Figures are those of run clean-7: the sign-off command's
+recorded runs of both levels, and our own checks on the same layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, capture-1 sign-off |
+| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, clean-7 sign-off |
 | Bypass latency, FIFO read to corrected-data register | at most 6 cycles | 5 | `make -C tests/latency` |
 | Correcting latency, last row to first corrected row | at most 76 cycles | 70 at 50G, 38 at 25G | `make -C tests/latency` |
 | Solver iteration | 2 cycles | 2 | `make -C tests/latency` |
 | No control output unknown after reset | none | none | `make -C tests/xcheck` |
 | Input FIFO reset isolation | proved | proved by k-induction at the specified reset lengths (21 s) | `make -C tests/formal` |
-| Line and branch coverage | 90% | 100% lines at both levels; branches 100% in the partition and 413 of 414 (99.76%) at the top, where the else of the scan pulse checks' guard in `clock_ctrl` is not reached | sign-off `coverage`, capture-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design | sign-off `mutants`, capture-1; `make mutant-proofs` |
-| Partition setup at SS, both modes | met | +37.0 ps | capture-1 sign-off |
-| Partition hold at SS and FF, both modes | met | +4.5 ps | capture-1 sign-off |
-| Top setup at SS, both modes | met | +87.5 ps | capture-1 sign-off |
-| Top hold at SS and FF, both modes | met | +7.5 ps (+28.8 ps at SS) | capture-1 sign-off |
-| Gate-level simulation | passes | 22 of 22 runs in the partition, 24 of 24 at the top | capture-1 sign-off |
-| RTL and equivalence comparisons | pass | pass at both levels | capture-1 sign-off |
-| Flat timing over the hierarchy | met | functional: setup +37.1 ps, hold +13.4 ps at SS and +4.2 ps at FF; shift: setup +3,305.7 ps, hold +13.4 ps at SS and +4.2 ps at FF, every register clocked | `make check-flat`, capture-1 |
-| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.07% | `make check-utilization`, capture-1 |
-| Partition outline | die at most 18,500 um2 | 86.40 x 208.44 um, 18,009 um2 | capture-1 sign-off |
-| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,435 um2 | capture-1 sign-off |
-| Partition size | about 26,000 cells | 61,752 placed cells (59,906 at synthesis) | capture-1 sign-off |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 703.9 to 728.0 ps | `make check-clocks-flat`, capture-1 |
-| rx_clk insertion | at most 350 ps | 178.9 to 179.9 ps | `make check-clocks-flat`, capture-1 |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 172.4 ps | `make check-clocks-flat`, capture-1 |
-| Skew per domain | 80 ps | core_clk 32.0 to 32.1 ps in each partition, rx_clk 22.8 ps, cfg_clk 10.4 ps | `make check-clocks-flat`, capture-1 |
-| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 85.9 ps (top registers 658.2 to 720.6 ps, partition flops 688.0 to 744.2 ps) | `make check-clocks-flat`, capture-1 |
-| Port register clock spread | 5% of the period (47.1 ps) | 30.2 ps at SS, 26.8 ps at TT, 23.9 ps at FF | sign-off `clocks`, capture-1 |
-| Hold-buffer area | at most 8% per level | 3.39% partition, 6.70% top | `make check-hold`, capture-1 |
-| SLVT share | at most 32% per level | 7.53% partition, 6.80% top | `make check-slvt`, capture-1 |
-| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD; top 0.72% VDD and 1.35% VSS | `make check-ir`, capture-1 (the sign-off check stops on the locked memory offsets) |
-| Slew and load | within limits | met at both levels | sign-off `electrical`, capture-1 |
-| DRC and LVS | clean | clean at both levels | sign-off `routing`, `drc`, `lvs`, capture-1 |
-| Capture-mode timing, each capture group alone | met | hold, core group: partition alone +13.4 ps at SS and +4.5 ps at FF, top on the models +28.8 and +7.5 ps, flat +13.4 and +4.2 ps; rx group: partition alone +28.8 and +8.8 ps, flat +32.8 and +7.1 ps; setup met everywhere by over 3.4 ns; every register clock pin is pulsed in one group (clean-6, before the gates: flat hold -96.7 ps at SS and -109.4 ps at FF) | `make check-capture`, capture-1 |
-| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles), and a capture in each group changes only that group's flops (core 16,138 of 47,243, rx 82 of 872; none with no select) | `make scan-port scan-top`, capture-1 |
+| Line and branch coverage | 90% | 100% lines at both levels; branches 100% in the partition and 413 of 414 (99.76%) at the top, where the else of the scan pulse checks' guard in `clock_ctrl` is not reached | sign-off `coverage`, clean-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design | sign-off `mutants`, clean-7; `make mutant-proofs` |
+| Partition setup at SS, both modes | met | +37.0 ps | clean-7 sign-off |
+| Partition hold at SS and FF, both modes | met | +4.5 ps | clean-7 sign-off |
+| Top setup at SS, both modes | met | +87.5 ps | clean-7 sign-off |
+| Top hold at SS and FF, both modes | met | +7.5 ps (+28.8 ps at SS) | clean-7 sign-off |
+| Gate-level simulation | passes | 22 of 22 runs in the partition, 24 of 24 at the top | clean-7 sign-off |
+| RTL and equivalence comparisons | pass | pass at both levels | clean-7 sign-off |
+| Flat timing over the hierarchy | met | functional: setup +37.1 ps, hold +13.4 ps at SS and +4.2 ps at FF; shift: setup +3,305.7 ps, hold +13.4 ps at SS and +4.2 ps at FF, every register clocked | `make check-flat`, clean-7 |
+| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.07% | `make check-utilization`, clean-7 |
+| Partition outline | die at most 18,500 um2 | 86.40 x 208.44 um, 18,009 um2 | clean-7 sign-off |
+| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,435 um2 | clean-7 sign-off |
+| Partition size | about 26,000 cells | 61,752 placed cells (59,906 at synthesis) | clean-7 sign-off |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 703.9 to 728.0 ps | `make check-clocks-flat`, clean-7 |
+| rx_clk insertion | at most 350 ps | 178.9 to 179.9 ps | `make check-clocks-flat`, clean-7 |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 172.4 ps | `make check-clocks-flat`, clean-7 |
+| Skew per domain | 80 ps | core_clk 32.0 to 32.1 ps in each partition, rx_clk 22.8 ps, cfg_clk 10.4 ps | `make check-clocks-flat`, clean-7 |
+| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 85.9 ps (top registers 658.2 to 720.6 ps, partition flops 688.0 to 744.2 ps) | `make check-clocks-flat`, clean-7 |
+| Port register clock spread | 5% of the period (47.1 ps) | 30.2 ps at SS, 26.8 ps at TT, 23.9 ps at FF | sign-off `clocks`, clean-7 |
+| Hold-buffer area | at most 8% per level | 3.39% partition, 6.70% top | `make check-hold`, clean-7 |
+| SLVT share | at most 32% per level | 7.53% partition, 6.80% top | `make check-slvt`, clean-7 |
+| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD; top 0.72% VDD and 1.35% VSS | `make check-ir`, clean-7 (the sign-off check stops on the locked memory offsets) |
+| Slew and load | within limits | met at both levels | sign-off `electrical`, clean-7 |
+| DRC and LVS | clean | clean at both levels | sign-off `routing`, `drc`, `lvs`, clean-7 |
+| Capture-mode timing, each capture group alone | met | hold, core group: partition alone +13.4 ps at SS and +4.5 ps at FF, top on the models +28.8 and +7.5 ps, flat +13.4 and +4.2 ps; rx group: partition alone +28.8 and +8.8 ps, flat +32.8 and +7.1 ps; setup met everywhere by over 3.4 ns; every register clock pin is pulsed in one group (clean-6, before the gates: flat hold -96.7 ps at SS and -109.4 ps at FF) | `make check-capture`, clean-7 |
+| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles), and a capture in each group changes only that group's flops (core 16,138 of 47,243, rx 82 of 872; none with no select) | `make scan-port scan-top`, clean-7 |
 
 The hold-buffer tables by cause, from `make check-hold` on the layouts of
-run capture-1:
+run clean-7:
 
 | Cause | fec_port (% of 8,703 um2) | fec_top (% of 3,291 um2) |
 |---|---|---|
@@ -128,26 +127,26 @@ and those of the frozen RTL's layouts in "Fifth pass".
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure and cause, and the
-run record "Release 1.0" gives the details. In short:
+run records "Release 1.0" and "Clean run of the capture commits" give the
+details. In short:
 
 - The sign-off command stops its power and ir checks on the locked SRAM
   power offsets, which are negative by design, at both levels (tool rows,
-  tried again with signoff 1.6d on the release layouts). Our own drop
+  tried again with signoff 1.6d on the layouts of capture-1, which are
+  clean-7's). Our own drop
   analysis at the specification's memory powers stands in (`make check-ir`).
   Because the partition is OPEN, the top's `levels` check is open too.
 - core_clk insertion: the partition flops' mean arrival is 703.9 to
-  728.0 ps from the pin in capture-1 (714.0 to 735.0 ps in clean-6) against
+  728.0 ps from the pin in clean-7 (714.0 to 735.0 ps in clean-6) against
   545 to 595 ps, after the three attempts
   recorded in "Sixth pass". The trunk from the west pin reaches the
   partition pins at about 440 ps (each BUFx16f stage takes some 35 ps at SS
   whatever its wire), and the partition's own tree adds 262 ps.
 - Capture mode is no longer open: the capture clock gates of the commits
   after release 1.0 pulse either the core and cfg domains or the rx
-  domains, and capture-1 meets capture timing at each level and flat.
+  domains, and clean-7 meets capture timing at each level and flat.
   Release 1.0 itself still has one pulse for every domain, and its flat
   capture hold misses by 109.4 ps at FF.
-- capture-1 is not a clean-checkout run (see Status). A `make signoff`
-  from an empty build folder on the capture commits has not been run.
 - The tree builder puts three BUFx12f on `scan_clk` ahead of the two
   capture gates, which stand 3 um apart. They add the same delay to both
   groups and do no harm to timing, but serve no purpose. Removing them
@@ -169,7 +168,9 @@ run record "Release 1.0" gives the details. In short:
   `rx_valid` is a free input in the partition's shift constraints, and our
   flat shift check times them across the hierarchy.
 - The top's ECO rounds still repair hold on the parasitics of the round
-  before, not on the last route's.
+  before, and the last round then routes every net again, so its repair
+  does not see the final wires. Repair on sign-off's own extraction was
+  not built. Hold is met at sign-off by 7.5 ps at FF and flat by 4.2 ps.
 - In the hand-off Liberty models, the arcs of the reset inputs (`rst_n`,
   and `rx_rst_n` in the partition) relate to one of the several clocks
   that each input reaches, and the model writer picks a different one from
