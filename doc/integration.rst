@@ -20,7 +20,12 @@ release partition under a top built again from synthesis, whose figures
 stand in the README and in the capture passages below. The hand-off views
 of capture-1 name its commit, 1ec676da83c9. Run clean-7, one
 ``make signoff`` from a clean checkout of commit 89e7975, rebuilt those
-layouts byte for byte, so capture-1's figures are also clean-7's.
+layouts byte for byte, so capture-1's figures are also clean-7's. Run
+top-n4 then laid the top out again on clean-7's partition with the core_clk
+trunk on M6 and M7, which brings the partition flops into the insertion
+window (section core_clk). Its hand-off views have not been written, so the
+views and the passages that do not name top-n4 still describe the older
+tops.
 The release 1.0 layouts are those of run clean-6, one ``make signoff`` from a
 clean checkout of the release commit. They are identical to the layouts of two
 earlier runs, the partition of run clean-5 and the top of run top-n3, on which
@@ -150,6 +155,12 @@ section Clocks). The partition adds 283.5 ps at SS (sign-off of fec_port), so
 the trunk reaches the partition pins at about 410 to 440 ps. Each BUFx16f
 stage of the trunk takes some 35 ps at SS whatever its wire, which bounds
 how early the trunk can be.
+
+In top-n4 the window is met. The trunk runs on M6 and M7 with SLVT buffers,
+and reaches the partition pins at 325.5 to 344.2 ps. The partition flops
+arrive at 566.2 to 584.1 ps, and the top's registers at 544.0 to 577.8 ps
+(mean 557.9 ps), so the lane registers now launch about 130 ps earlier than
+in top-n3. The 528 port registers lie within 14.4 ps of their mean at SS.
 
 The 528 port registers of the top lie within 31.6 ps of their mean at SS in
 top-n3 (25.4 ps at TT, 21.3 ps at FF), against 47.1 ps.
@@ -638,12 +649,12 @@ Open items
      - Target
      - Cause and next step
    * - core_clk insertion to the partition flops
-     - 714.0 to 735.0 ps (top-n3)
+     - 714.0 to 735.0 ps (top-n3); 566.2 to 584.1 ps (top-n4)
      - 545 to 595 ps
-     - The trunk from the west pin reaches the partition pins at about 410 to
-       440 ps, because each BUFx16f stage takes some 35 ps at SS whatever
-       its wire, and the partition adds 283.5 ps. Three attempts are recorded
-       in the run record "Sixth pass" (Design review, cases T1, L1 and L2).
+     - Met in top-n4, whose trunk runs on M6 and M7 with SLVT buffers (run
+       record "core_clk trunk on the upper layers"). In the release the trunk
+       lay on M4, and three earlier attempts are recorded in the run record
+       "Sixth pass" (Design review, cases T1, L1 and L2).
    * - Power and static IR drop in sign-off
      - No figure. Own analysis 0.52% on VDD and 0.70% on VSS in the
        partition (clean-5), 0.79% and 1.35% at the top (top-n3)

@@ -603,17 +603,25 @@ covers that.
 At the top, the clock mux of ``clock_ctrl`` stands on the top strip beside the
 ``core_clk`` pin, which lies with the other west pins at the west end of the
 strip. A trunk built by hand carries core_clk to the eight partition pins. The
-pairs, quads and the whole row each get a BUFx16f at their midpoint, 2 um above
-the pins, so every pin sees the same levels and wires, and each trunk wire is
-repeated by a BUFx16f at most every 200 um. From the west pin every partition
-pin is about 740 um of trunk away. A BUFx16f takes some 35 ps at SS whatever
-its wire, so the trunk is bound by its buffers more than by its wires. Stages
-of 100 um took about 48 ps each on placement estimates and reached the pins
-at 473 ps, and the 57 um stages of BUFx6f used before reached them at 520 to
-565 ps after routing. The trunk's stages are therefore twice as long, and
-its wires take twice the spacing on M4 to M7, for less coupling. Twice the
-width is no width that the kit's width tables allow, and it left 48
-rect-only violations on M4 and M5 after detailed routing. The top's own core_clk registers hang on
+pairs, quads and the whole row each have a midpoint 2 um above the pins, and
+each side of a midpoint is driven by a BUFx16f of its own, so every pin sees
+the same levels and wires. Each trunk wire is repeated at most every 200 um,
+and from the west pin every partition pin is about 740 um of trunk away. At
+the pairs the two drivers stand beside their pins, so that the wire from the
+quad's driver is a net of buffers only and each pin's own net is a stub. The
+router keeps clock nets that drive no register on M6 and M7 at the top, so
+the trunk runs there, and its buffers are SLVT, since the trunk is the part of
+the insertion window that the top can shorten. In run clean-7 the trunk lay
+on M4 and the pins' nets on M2 and M3. A 135 um stage then took some 32 ps
+of wire and 40 ps of LVT buffer at SS, and the pins were reached at 461 to
+494 ps after detailed routing. On M6 with SLVT buffers the pins are reached
+at about 326 to 344 ps, and the partitions' flops at 566 to 584 ps (run
+record "core_clk trunk on the upper layers"). Within a pair the pin farther
+from the quad's driver comes some 12 ps after the nearer one, because the
+wire reaches the nearer pin's driver on its way. The trunk's wires take twice
+the spacing, for less coupling. Twice the width is no width that the kit's
+width tables allow, and it left 48 rect-only violations on M4 and M5 after
+detailed routing. The top's own core_clk registers hang on
 eight taps of the trunk, one beside each partition's pin, and the tree builder
 builds only the trees below those taps (the listed nets, with the gated and
 cfg nets). The top's registers of a column and its partition's flops thus

@@ -379,6 +379,15 @@ run on that layout.
      - 0
      - 0 (router), 0 (deck)
      - 3,291 standard cells (23,246 cells)
+   * - top-n4 (the top from its floorplan on clean-7's partition, core_clk trunk on M6 and M7)
+     - fec_top
+     - sign-off (OPEN: power and ir stopped by the tool, levels open on the partition)
+     - +128.0
+     - 0
+     - +7.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,247 standard cells (22,602 cells)
 
 Records:
 
@@ -459,3 +468,8 @@ Records:
   partition's synthesis and placement.
 * "What the first function runs found": what the first runs of the bench, the latency bench
   and the formal check of the input FIFO found in the RTL.
+* "core_clk trunk on the upper layers": the stages of clean-7's trunk read
+  from its flat layout, the trunk moved onto M6 and M7 with SLVT buffers and
+  a driver for each side of every midpoint (two steps judged after detailed
+  routing), and run top-n4, whose partition flops arrive within the
+  insertion window; the release runs of clean-7 and top-n4.

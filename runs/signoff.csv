@@ -13,15 +13,15 @@ fec_port,synth_cells,59906
 fec_port,timed_endpoints,22783
 fec_port,wire_length_um,391268
 fec_top,bench_gbps,400
-fec_top,cell_area_um2,3290.72
+fec_top,cell_area_um2,3247.13
 fec_top,core_area_um2,188096
 fec_top,die_area_um2,192435
 fec_top,excepted_endpoints,228
 fec_top,exceptions,19
-fec_top,hold_slack_ns,0.007539
+fec_top,hold_slack_ns,0.007584
 fec_top,max_delays_ns,12.4471
 fec_top,period_ns,0.941176
-fec_top,setup_slack_ns,0.087499
+fec_top,setup_slack_ns,0.12803
 fec_top,synth_cells,18307
 fec_top,timed_endpoints,18690
-fec_top,wire_length_um,206898
+fec_top,wire_length_um,205974

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 4_place.odb] {SS FF}
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -82,19 +82,21 @@ if {$design eq "fec_top"} {
 }
 
 # Top: trunk
-# Pairs, quads and the whole row each get a BUFx16f at their midpoint, 2 um
-# above the pins, so that every pin sees the same levels and wires, and a
-# BUFx16f repeats each trunk wire every 200 um at most. From the west pin
-# every partition pin is some 740 um of trunk away. A BUFx16f takes some
-# 35 ps at SS whatever the wire, so stages of 100 um (about 48 ps each on
-# placement estimates) reached the pins at 473 ps, and repeaters every 60 um
-# had reached them at 520 to 565 ps. The trunk's wires take twice the
-# spacing, for less coupling. Twice the width is no width that the kit's
-# width tables allow (0.024, 0.12 um on M4; 0.032, 0.16 um on M6), and it
-# left 48 rect-only violations on M4 and M5 after detailed routing. The FF
-# balance that once called for short stages is kept instead by the shared
-# trunk above.
-proc clock_driver {name x y input_net {master BUFx16f_ASAP7_75t_L}} {
+# Pairs, quads and the whole row each have a midpoint 2 um above the pins,
+# where a node drives each of its two sides from a BUFx16f of its own, so that
+# every pin sees the same levels and wires. A BUFx16f repeats each trunk wire
+# every 200 um at most, and from the west pin every partition pin is some
+# 740 um of trunk away. The trunk's nets drive no register, so the router
+# keeps them on M6 and M7 (clock_routing_layers). On M4, with LVT buffers and
+# one BUFx16f for both sides of a node, the pins were reached at 461 to 494 ps
+# after detailed routing (run clean-7), each 135 um stage taking some 32 ps of
+# wire and 40 ps of buffer at SS. The trunk's buffers are SLVT, since the
+# trunk is the one path of the insertion window that the top can shorten.
+# Its wires take twice the spacing, for less coupling. Twice the width is no
+# width that the kit's width tables allow (0.024, 0.12 um on M4; 0.032,
+# 0.16 um on M6), and it left 48 rect-only violations on M4 and M5 after
+# detailed routing.
+proc clock_driver {name x y input_net {master BUFx16f_ASAP7_75t_SL}} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -104,6 +106,15 @@ proc clock_driver {name x y input_net {master BUFx16f_ASAP7_75t_L}} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $net
+}
+
+# A node drives each side from a driver of its own. The driver of a pin
+# stands beside the pin, so that the long wire before it drives no register
+# and takes the trunk's layers, and the pin's own net is a stub.
+proc side_place {child place rise} {
+  if {[llength $child] != 1} { return $place }
+  set box [[lindex $child 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $rise * $::dbu}]]
 }
 
 proc midpoint {first second} {
@@ -165,9 +176,12 @@ if {$design eq "fec_top"} {
     }
     lassign $node left right place
     set wire [trunk_wire $name $from $place $input_net]
-    set net [clock_driver $name {*}$place $wire]
-    build_branch $left $net $place ${name}_0
-    build_branch $right $net $place ${name}_1
+    set side 0
+    foreach child [list $left $right] {
+      set net [clock_driver ${name}_$side {*}[side_place $child $place 2] $wire]
+      build_branch $child $net $place ${name}_$side
+      incr side
+    }
   }
   build_branch [lindex $loads 0] $partition_root_net $root_place core_partition_tree
   create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -211,8 +225,9 @@ if {$design eq "fec_top"} {
   # far pins saw 1,125 ps of slew at SS in run top-n2 (1,771 ps in clean-4),
   # arriving 114 to 446 ps after the port. Neither the partitions' models,
   # which give those pins no limit, nor the flow's repair saw it. They get
-  # a row tree built as the core_clk trunk is: BUFx16f at the midpoints of
-  # pairs, quads and the row, repeaters every 200 um, and the trunk's wire
+  # a row tree built as the core_clk trunk is, with a BUFx16f for each side
+  # of the midpoints of pairs, quads and the row, the pairs' drivers beside
+  # their pins, repeaters every 200 um, and the trunk's layers and wire
   # spacing. The pins then see the same levels and wires as their core_clk
   # pins do, which in scan mode carry scan_clk too.
   set scan_pins {}
@@ -261,9 +276,12 @@ if {$design eq "fec_top"} {
     }
     lassign $node left right place
     set wire [trunk_wire $name $from $place $input_net]
-    set net [clock_driver $name {*}$place $wire]
-    scan_branch $left $net $place ${name}_0
-    scan_branch $right $net $place ${name}_1
+    set side 0
+    foreach child [list $left $right] {
+      set net [clock_driver ${name}_$side {*}[side_place $child $place 3] $wire]
+      scan_branch $child $net $place ${name}_$side
+      incr side
+    }
   }
   set scan_root_net [clock_driver scan_partition_root {*}$scan_root_place $scan_net]
   scan_branch [lindex $loads 0] $scan_root_net $scan_root_place scan_partition_tree
@@ -413,7 +431,9 @@ if {$design eq "fec_top"} {
   $divider_clock connect $core_root_net
   dict set ::trim_skip [[$divider_clock getInst] getName]/CLK 1
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 150
+  # The trunk repeats its wires every 200 um, and a repair at 150 um split
+  # the row's nets with buffers of its own
+  repair_clock_nets -max_wire_length 200
   detailed_placement
   estimate_parasitics -placement
 }
@@ -442,7 +462,7 @@ if {$design eq "fec_top"} {
   dict for {net mean} [leaf_arrivals core_clk $block_latency] {
     if {[branch_of $net] eq $partition_root} { lappend partition_leaves $mean }
   }
-  if {[llength $partition_leaves] != 4} { error "found [llength $partition_leaves] pairs of partition pins, not 4" }
+  if {[llength $partition_leaves] != 8} { error "found [llength $partition_leaves] partition pin nets, not 8" }
   set target [expr {max(570.0, [tcl::mathfunc::max {*}$partition_leaves])}]
   delay_branch core_clk $partition_root $target 26.0 20 $block_latency
   foreach root $register_roots {

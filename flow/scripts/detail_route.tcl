@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 6_grt.odb] {SS FF}
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set report_dir [file join $build_dir reports]
 
 detailed_route -output_drc [file join $report_dir 7_route_drc.rpt] -verbose 1

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_eco2"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_drc"}]
 load_stage [file join $build_dir $eco_from.odb]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir [file join $build_dir reports]

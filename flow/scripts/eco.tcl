@@ -6,7 +6,7 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
 set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "SS TT FF"}]
 load_stage [file join $build_dir $eco_from.odb] $eco_corners
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

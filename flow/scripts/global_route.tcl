@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 5_cts.odb] {SS FF}
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 if {$design eq "fec_top"} {
   set_wire_rc -clock -layer M6
 } else {

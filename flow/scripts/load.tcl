@@ -8,6 +8,12 @@ file mkdir [file join $build_dir reports]
 # Routing layers of each level: the partition M1 to M5, the top M1 to M7
 set top_routing_layer [dict get {fec_port M5 fec_top M7} $design]
 
+# Clock nets that drive no register (the router's non-leaf clock nets) take
+# the two top layers of each level. At the top they include the core_clk
+# trunk, which on M4 took some 32 ps of wire delay for every 135 um stage at
+# SS in run clean-7.
+set clock_routing_layers [dict get {fec_port M4-M5 fec_top M6-M7} $design]
+
 # The kit's clock gates pass a rising edge only "when" ENA or SE, so with
 # scan_en held high OpenSTA passes none and leaves every gated register of
 # shift mode untimed, while sign-off times them. With FLOW_OPEN_GATES set, a

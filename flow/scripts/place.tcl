@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build_dir 3_pdn.odb]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]

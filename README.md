@@ -15,93 +15,98 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` and `fec_port` of run clean-7 after detailed routing and fill:
+`fec_top` of run top-n4 and `fec_port` of run clean-7 after detailed routing and fill:
 the eight partitions in one row along the south edge, the elastic store
 macros and the top's logic on the north strip; in the partition the FIFO
 macros in the south corners and the codeword buffer macros on the west and
 east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
-**Status: not signed off.** The layouts are those of run clean-7, one
-`make signoff` from a fresh clone of commit 89e7975 with an empty HOME and
-an empty build folder (6 h 14 min). That commit holds the capture clock
-gates, one for each group of domains (Design review, case S2; run record
-"Capture clocks"). Every database of clean-7 is byte for byte that of run
-capture-1, whose top was built from synthesis on clean-6's partition, so
-capture-1's figures stand for the clean checkout (run record "Clean run of
-the capture commits"). The hand-off views of clean-7 were not written;
-those of capture-1 come from the same databases and name commit
-1ec676da83c9. Release 1.0 (commit f3e4d7c, run clean-6)
+**Status: not signed off.** The partition's layout is that of run clean-7,
+one `make signoff` from a fresh clone of commit 89e7975 with an empty HOME
+and an empty build folder (6 h 14 min). The top's layout is that of run
+top-n4, laid out again from its floorplan on clean-7's partition with the
+core_clk trunk on M6 and M7 (run record "core_clk trunk on the upper
+layers"). The flow's changes for top-n4 change nothing that the
+partition's stages do, so those stages were not run again. A clean checkout
+of this commit has not been run. clean-7's databases are byte for byte those of run
+capture-1, which holds the capture clock gates (Design review, case S2; run
+records "Capture clocks" and "Clean run of the capture commits"). The
+hand-off views of top-n4 were not written. Those of capture-1 name commit
+1ec676da83c9 and hold the old top. Release 1.0 (commit f3e4d7c, run clean-6)
 has no capture gates. Neither level reads SIGNOFF PASS:
 
 - `fec_port` reads **OPEN** in clean-7: 26 checks pass, and power and ir
   are open because the sign-off command stops on the locked SRAM power
   offsets (tool rows, tried again with signoff 1.6d; our own drop analysis
   stands in).
-- `fec_top` reads **OPEN** in clean-7: 26 checks pass, `clocks`,
+- `fec_top` reads **OPEN** in top-n4: 26 checks pass, `clocks`,
   `routing`, `drc`, `lvs` and `macros` included, and power, ir (the same
   tool rows) and `levels` (the partition is OPEN) are open.
-- `signoff run --release` refused both levels of release 1.0 on power and
-  ir, and the top on levels too. It was not run on clean-7.
+- `signoff run --release` refuses the partition of clean-7 on power and ir,
+  and the top of top-n4 on power, ir and levels, as it refused release 1.0.
 
-The hold buffers meet 8% at both levels (3.39% and 6.70%), the port
-register spread is met (30.2 ps at SS against 47.1 ps), and with the
-capture gates capture-mode hold is met at each level and flat. Still open:
-core_clk insertion (703.9 to 728.0 ps against 545 to 595 ps). The run
-records "Release 1.0", "Capture clocks" and "Clean run of the capture
-commits" give the details.
+The hold buffers meet 8% at both levels (3.39% and 5.26%), the port
+register spread is met (14.4 ps at SS against 47.1 ps), capture-mode hold is
+met at each level and flat, and the partition flops' core_clk insertion is
+now within its window (566.2 to 584.1 ps against 545 to 595 ps). Every own
+check of `make signoff` passes on these layouts. The run records "Release
+1.0", "Capture clocks", "Clean run of the capture commits" and "core_clk
+trunk on the upper layers" give the details.
 
 ## Targets and results
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
-estimates. Figures are those of run clean-7: the sign-off command's
-recorded runs of both levels, and our own checks on the same layouts.
+estimates. Figures are those of run clean-7 for the partition and of run
+top-n4 for the top and the flat layout: the sign-off command's recorded runs
+of both levels, and our own checks on the same layouts. Checks of the
+function and of the partition alone read clean-7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, clean-7 sign-off |
+| Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, clean-7 and top-n4 sign-off |
 | Bypass latency, FIFO read to corrected-data register | at most 6 cycles | 5 | `make -C tests/latency` |
 | Correcting latency, last row to first corrected row | at most 76 cycles | 70 at 50G, 38 at 25G | `make -C tests/latency` |
 | Solver iteration | 2 cycles | 2 | `make -C tests/latency` |
 | No control output unknown after reset | none | none | `make -C tests/xcheck` |
 | Input FIFO reset isolation | proved | proved by k-induction at the specified reset lengths (21 s) | `make -C tests/formal` |
-| Line and branch coverage | 90% | 100% lines at both levels; branches 100% in the partition and 413 of 414 (99.76%) at the top, where the else of the scan pulse checks' guard in `clock_ctrl` is not reached | sign-off `coverage`, clean-7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design | sign-off `mutants`, clean-7; `make mutant-proofs` |
+| Line and branch coverage | 90% | 100% lines at both levels; branches 100% in the partition and 413 of 414 (99.76%) at the top, where the else of the scan pulse checks' guard in `clock_ctrl` is not reached | sign-off `coverage`, clean-7 and top-n4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design | sign-off `mutants`, clean-7 and top-n4; `make mutant-proofs` |
 | Partition setup at SS, both modes | met | +37.0 ps | clean-7 sign-off |
 | Partition hold at SS and FF, both modes | met | +4.5 ps | clean-7 sign-off |
-| Top setup at SS, both modes | met | +87.5 ps | clean-7 sign-off |
-| Top hold at SS and FF, both modes | met | +7.5 ps (+28.8 ps at SS) | clean-7 sign-off |
-| Gate-level simulation | passes | 22 of 22 runs in the partition, 24 of 24 at the top | clean-7 sign-off |
-| RTL and equivalence comparisons | pass | pass at both levels | clean-7 sign-off |
-| Flat timing over the hierarchy | met | functional: setup +37.1 ps, hold +13.4 ps at SS and +4.2 ps at FF; shift: setup +3,305.7 ps, hold +13.4 ps at SS and +4.2 ps at FF, every register clocked | `make check-flat`, clean-7 |
+| Top setup at SS, both modes | met | +128.0 ps | top-n4 sign-off |
+| Top hold at SS and FF, both modes | met | +7.6 ps (+24.9 ps at SS) | top-n4 sign-off |
+| Gate-level simulation | passes | 22 of 22 runs in the partition (clean-7), 24 of 24 at the top (top-n4) | sign-off |
+| RTL and equivalence comparisons | pass | pass at both levels | clean-7 and top-n4 sign-off |
+| Flat timing over the hierarchy | met | functional: setup +37.0 ps, hold +13.4 ps at SS and +4.6 ps at FF; shift: setup +3,264.9 ps, hold +13.4 ps at SS and +4.6 ps at FF, every register clocked | `make check-flat`, top-n4 |
 | Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.07% | `make check-utilization`, clean-7 |
 | Partition outline | die at most 18,500 um2 | 86.40 x 208.44 um, 18,009 um2 | clean-7 sign-off |
-| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,435 um2 | clean-7 sign-off |
+| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.42 um (2.95:1), 192,435 um2 | top-n4 sign-off |
 | Partition size | about 26,000 cells | 61,752 placed cells (59,906 at synthesis) | clean-7 sign-off |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 703.9 to 728.0 ps | `make check-clocks-flat`, clean-7 |
-| rx_clk insertion | at most 350 ps | 178.9 to 179.9 ps | `make check-clocks-flat`, clean-7 |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 172.4 ps | `make check-clocks-flat`, clean-7 |
-| Skew per domain | 80 ps | core_clk 32.0 to 32.1 ps in each partition, rx_clk 22.8 ps, cfg_clk 10.4 ps | `make check-clocks-flat`, clean-7 |
-| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 85.9 ps (top registers 658.2 to 720.6 ps, partition flops 688.0 to 744.2 ps) | `make check-clocks-flat`, clean-7 |
-| Port register clock spread | 5% of the period (47.1 ps) | 30.2 ps at SS, 26.8 ps at TT, 23.9 ps at FF | sign-off `clocks`, clean-7 |
-| Hold-buffer area | at most 8% per level | 3.39% partition, 6.70% top | `make check-hold`, clean-7 |
-| SLVT share | at most 32% per level | 7.53% partition, 6.80% top | `make check-slvt`, clean-7 |
-| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD; top 0.72% VDD and 1.35% VSS | `make check-ir`, clean-7 (the sign-off check stops on the locked memory offsets) |
-| Slew and load | within limits | met at both levels | sign-off `electrical`, clean-7 |
-| DRC and LVS | clean | clean at both levels | sign-off `routing`, `drc`, `lvs`, clean-7 |
-| Capture-mode timing, each capture group alone | met | hold, core group: partition alone +13.4 ps at SS and +4.5 ps at FF, top on the models +28.8 and +7.5 ps, flat +13.4 and +4.2 ps; rx group: partition alone +28.8 and +8.8 ps, flat +32.8 and +7.1 ps; setup met everywhere by over 3.4 ns; every register clock pin is pulsed in one group (clean-6, before the gates: flat hold -96.7 ps at SS and -109.4 ps at FF) | `make check-capture`, clean-7 |
-| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles), and a capture in each group changes only that group's flops (core 16,138 of 47,243, rx 82 of 872; none with no select) | `make scan-port scan-top`, clean-7 |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 566.2 to 584.1 ps (clean-7: 703.9 to 728.0 ps) | `make check-clocks-flat`, top-n4 |
+| rx_clk insertion | at most 350 ps | 178.9 to 179.9 ps | `make check-clocks-flat`, top-n4 |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 173.4 ps | `make check-clocks-flat`, top-n4 |
+| Skew per domain | 80 ps | core_clk 32.4 ps in each partition, rx_clk 22.8 ps, cfg_clk 10.9 ps | `make check-clocks-flat`, top-n4 |
+| core_clk skew over the hierarchy (the cfg divider aside) | 100 ps | 56.3 ps (top registers 544.0 to 577.8 ps, partition flops 550.1 to 600.4 ps) | `make check-clocks-flat`, top-n4 |
+| Port register clock spread | 5% of the period (47.1 ps) | 14.4 ps at SS, 13.3 ps at TT, 13.5 ps at FF | sign-off `clocks`, top-n4 |
+| Hold-buffer area | at most 8% per level | 3.39% partition (clean-7), 5.26% top (top-n4) | `make check-hold` |
+| SLVT share | at most 32% per level | 7.53% partition (clean-7), 7.12% top (top-n4) | `make check-slvt` |
+| Static IR drop, memories at 1.5 and 0.6 mW | 1.2% partition, 1.8% top | partition 0.70% VSS and 0.52% VDD (clean-7); top 0.97% VDD and 1.46% VSS (top-n4) | `make check-ir` (the sign-off check stops on the locked memory offsets) |
+| Slew and load | within limits | met at both levels | sign-off `electrical`, clean-7 and top-n4 |
+| DRC and LVS | clean | clean at both levels | sign-off `routing`, `drc`, `lvs`, clean-7 and top-n4 |
+| Capture-mode timing, each capture group alone | met | hold, core group: partition alone +13.4 ps at SS and +4.5 ps at FF, top on the models +24.9 and +7.6 ps, flat +13.4 and +4.6 ps; rx group: partition alone +28.8 and +8.8 ps, flat +32.8 and +7.1 ps; setup met everywhere by over 3.4 ns; every register clock pin is pulsed in one group (clean-6, before the gates: flat hold -96.7 ps at SS and -109.4 ps at FF) | `make check-capture`, top-n4 with clean-7's partition |
+| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles), and a capture in each group changes only that group's flops (core 16,138 of 47,243, rx 82 of 872; none with no select) | `make scan-port scan-top`, clean-7 (partition) and top-n4 (top) |
 
 The hold-buffer tables by cause, from `make check-hold` on the layouts of
-run clean-7:
+runs clean-7 (partition) and top-n4 (top):
 
-| Cause | fec_port (% of 8,703 um2) | fec_top (% of 3,291 um2) |
+| Cause | fec_port (% of 8,703 um2) | fec_top (% of 3,247 um2) |
 |---|---|---|
-| macro pin | 0.27 | 4.17 (elastic store memory data and address pins) |
-| scan shift | 2.01 | 1.70 |
-| domain crossing | 0.00 | 0.34 |
-| other | 1.11 | 0.49 |
-| total | 3.39 | 6.70 |
+| macro pin | 0.27 | 3.11 (elastic store memory data and address pins) |
+| scan shift | 2.01 | 1.54 |
+| domain crossing | 0.00 | 0.15 |
+| other | 1.11 | 0.45 |
+| total | 3.39 | 5.26 |
 
 ## RTL freeze
 
@@ -127,8 +132,8 @@ and those of the frozen RTL's layouts in "Fifth pass".
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure and cause, and the
-run records "Release 1.0" and "Clean run of the capture commits" give the
-details. In short:
+run records "Release 1.0", "Clean run of the capture commits" and "core_clk
+trunk on the upper layers" give the details. In short:
 
 - The sign-off command stops its power and ir checks on the locked SRAM
   power offsets, which are negative by design, at both levels (tool rows,
@@ -136,15 +141,22 @@ details. In short:
   clean-7's). Our own drop
   analysis at the specification's memory powers stands in (`make check-ir`).
   Because the partition is OPEN, the top's `levels` check is open too.
-- core_clk insertion: the partition flops' mean arrival is 703.9 to
-  728.0 ps from the pin in clean-7 (714.0 to 735.0 ps in clean-6) against
-  545 to 595 ps, after the three attempts
-  recorded in "Sixth pass". The trunk from the west pin reaches the
-  partition pins at about 440 ps (each BUFx16f stage takes some 35 ps at SS
-  whatever its wire), and the partition's own tree adds 262 ps.
+- core_clk insertion is no longer open: in top-n4 the partition flops'
+  mean arrival is 566.2 to 584.1 ps from the pin against 545 to 595 ps
+  (703.9 to 728.0 ps in clean-7). The trunk now runs on M6 and M7 with SLVT
+  buffers, a driver for each side of every midpoint and the pairs' drivers
+  beside their pins. Within a pair the pin farther from the quad's driver
+  still comes about 12 ps after the nearer one, and the latest copy keeps
+  10.9 ps to the window's edge.
+- top-n4 was built on clean-7's partition in a kept build folder, and no
+  clean checkout of its commit has been run. Its hand-off views were not
+  written.
+- The top's own drop on VDD rose from 0.72% in clean-7 to 0.97% in top-n4
+  (limit 1.8%), with its worst point moved to the west end of the north
+  strip, while the top's power stayed at 55.0 mW. The cause was not traced.
 - Capture mode is no longer open: the capture clock gates of the commits
   after release 1.0 pulse either the core and cfg domains or the rx
-  domains, and clean-7 meets capture timing at each level and flat.
+  domains, and clean-7 and top-n4 meet capture timing at each level and flat.
   Release 1.0 itself still has one pulse for every domain, and its flat
   capture hold misses by 109.4 ps at FF.
 - The tree builder puts three BUFx12f on `scan_clk` ahead of the two
@@ -186,7 +198,8 @@ details. In short:
   Most of it is the top's mutant draw (921 s in a rehearsal on commit
   8b16f7c, whose RTL is the release's, and 1224 s on commit 833b81c). The
   CI target now starts the mutant draw at once and runs the bench in the
-  other half. In builds of both RTL versions side by side on one machine,
+  other half, and CI passed in 17 min 3 s on commit d70f907, the first with
+  that split. In builds of both RTL versions side by side on one machine,
   the bench model takes the same time (about 40 s to verilate and 70 s to
   compile), and the capture version's runs take about 15% longer (test=axi
   5.4 s against 4.6 s, test=syndromes 2.8 s against 2.4 s), which the
