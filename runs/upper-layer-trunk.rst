@@ -190,7 +190,18 @@ the middle of the north strip to its west end, near the column-0 register
 trees and memory clock buffers, while the top's power stayed at 55.0 mW
 (the power check's instance report). The cause was not traced.
 
-``signoff run --release`` on top-n4 is listed in the README with its result.
+``signoff run --release``, where nothing may be open, was run on the
+partition of clean-7 and on the tops of clean-7 and top-n4. It refuses the
+same open items as in release 1.0. The last lines:
+
+::
+
+   clean-7, fec_port:  SIGNOFF FAIL fec_port (not signed off): 27 passed; failed: power, ir;
+                       not applicable: frozen, antenna, rebuilt, levels, faults
+   clean-7, fec_top:   SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: power, ir, levels;
+                       not applicable: frozen, antenna, rebuilt, faults
+   top-n4, fec_top:    SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: power, ir, levels;
+                       not applicable: frozen, antenna, rebuilt, faults
 
 Not done
 --------
