@@ -23,9 +23,9 @@ of capture-1 name its commit, 1ec676da83c9. Run clean-7, one
 layouts byte for byte, so capture-1's figures are also clean-7's. Run
 top-n4 then laid the top out again on clean-7's partition with the core_clk
 trunk on M6 and M7, which brings the partition flops into the insertion
-window (section core_clk). Its hand-off views have not been written, so the
-views and the passages that do not name top-n4 still describe the older
-tops.
+window (section core_clk). The hand-off views are now written from top-n4
+and name commit 1cfefb4e79b3. The passages that do not name top-n4 still give
+the figures of the older tops.
 The release 1.0 layouts are those of run clean-6, one ``make signoff`` from a
 clean checkout of the release commit. They are identical to the layouts of two
 earlier runs, the partition of run clean-5 and the top of run top-n3, on which

@@ -179,6 +179,13 @@ The sign-off command's last line on top-n4 (signoff 1.6d):
      - 0, clean, passes
      - 0, clean, passes
 
+``make handoff RUN_NAME=top-n4`` at commit 1cfefb4e79b3 wrote the views of
+both levels from top-n4 and clean-7, and every read-back passes (abstracts,
+GDS, and the Liberty models of both modes at three corners). ``make
+check-faults`` catches all nine planted faults on these layouts. A rehearsal
+of ``.ci/run`` on a fresh clone of 1cfefb4 with an empty HOME passed in
+23 min, beside the release run and the hand-off.
+
 Every own check of ``make signoff``'s last phase (``make -k -j 3
 signoff-checks``: the layout checks, the flat and capture timing, the drop
 analysis and both scan simulations) passes on top-n4 with clean-7's
@@ -207,7 +214,5 @@ Not done
 --------
 
 * A clean-checkout ``make signoff`` of this commit.
-* Hand-off views of top-n4. Those of capture-1 (commit 1ec676da83c9) hold
-  the old top.
 * Removing the tree builder's BUFx12f from the row-to-quad wires, and
   balancing the pins within a pair.

@@ -31,8 +31,8 @@ partition's stages do, so those stages were not run again. A clean checkout
 of this commit has not been run. clean-7's databases are byte for byte those of run
 capture-1, which holds the capture clock gates (Design review, case S2; run
 records "Capture clocks" and "Clean run of the capture commits"). The
-hand-off views of top-n4 were not written. Those of capture-1 name commit
-1ec676da83c9 and hold the old top. Release 1.0 (commit f3e4d7c, run clean-6)
+hand-off views were written from top-n4 and clean-7 by `make handoff
+RUN_NAME=top-n4` at commit 1cfefb4e79b3, and every read-back passes. Release 1.0 (commit f3e4d7c, run clean-6)
 has no capture gates. Neither level reads SIGNOFF PASS:
 
 - `fec_port` reads **OPEN** in clean-7: 26 checks pass, and power and ir
@@ -49,7 +49,8 @@ The hold buffers meet 8% at both levels (3.39% and 5.26%), the port
 register spread is met (14.4 ps at SS against 47.1 ps), capture-mode hold is
 met at each level and flat, and the partition flops' core_clk insertion is
 now within its window (566.2 to 584.1 ps against 545 to 595 ps). Every own
-check of `make signoff` passes on these layouts. The run records "Release
+check of `make signoff` passes on these layouts, and `make check-faults`
+catches all nine planted faults on them. The run records "Release
 1.0", "Capture clocks", "Clean run of the capture commits" and "core_clk
 trunk on the upper layers" give the details.
 
@@ -149,8 +150,7 @@ trunk on the upper layers" give the details. In short:
   still comes about 12 ps after the nearer one, and the latest copy keeps
   10.9 ps to the window's edge.
 - top-n4 was built on clean-7's partition in a kept build folder, and no
-  clean checkout of its commit has been run. Its hand-off views were not
-  written.
+  clean checkout of its commit has been run.
 - The top's own drop on VDD rose from 0.72% in clean-7 to 0.97% in top-n4
   (limit 1.8%), with its worst point moved to the west end of the north
   strip, while the top's power stayed at 55.0 mW. The cause was not traced.
