@@ -199,7 +199,8 @@ trunk on the upper layers" give the details. In short:
   8b16f7c, whose RTL is the release's, and 1224 s on commit 833b81c). The
   CI target now starts the mutant draw at once and runs the bench in the
   other half, and CI passed in 17 min 3 s on commit d70f907, the first with
-  that split. In builds of both RTL versions side by side on one machine,
+  that split. A rehearsal of `.ci/run` on a fresh clone of commit 63df085
+  with an empty HOME passed in 18 min 12 s on an idle machine. In builds of both RTL versions side by side on one machine,
   the bench model takes the same time (about 40 s to verilate and 70 s to
   compile), and the capture version's runs take about 15% longer (test=axi
   5.4 s against 4.6 s, test=syndromes 2.8 s against 2.4 s), which the
