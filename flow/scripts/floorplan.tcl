@@ -52,11 +52,13 @@ foreach inst [$block getInsts] {
 # Outline
 # Utilization is standard cells and taps over the rows, and the rows stop at
 # every macro and its keep-out, so the rows are sized first. The synthesized
-# area grows by the scan flops (summed exactly above) and then by 10%: the
-# clean-checkout run grew 8.6% (repair in placement, the tree and its trim,
-# hold buffers), and the rx inputs' hold delay now lies in the partition.
+# area grows by the scan flops (summed exactly above) and then by 8%, which
+# puts the routed cells at the specification's 56%: in run clean-9 the cells
+# grew 8.6% from the scan netlist to the final database (repair in
+# placement, the tree and its trim, the rx inputs' hold delay, hold buffers
+# and the ECO rounds), and an allowance of 10% left them at 54.98%.
 set utilization 0.56
-set growth 0.10
+set growth 0.08
 set final_area [expr {($cell_area + $scan_growth) * (1.0 + $growth)}]
 
 # Keep-outs on the macro sides that face no pins, none on the pin edge
