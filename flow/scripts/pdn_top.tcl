@@ -11,17 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid and mesh
 # M8 and M9 carry only power. The supplies are fed at the bumps, on the M9
-# straps. Each rail has an M9 strap every 12.5 um, so that a 16 um bump pad
-# always covers at least one of its rail. pdngen's default via arrays break the deck's cut spacing above M5,
-# hence the cut pitches on M6 to M7 and M8 to M9.
+# straps. Each rail has an M8 and an M9 strap every 6.25 um. The north
+# strip's elastic store memories lie up to 45 um north of the last row of
+# VSS bumps, and their current reaches it across M8 and down the M9 straps:
+# with a strap every 12.5 um the drop at the west memory read 2.7% on VSS
+# (the own analysis of run clean-9's routed top with every memory at its
+# Liberty power, as sign-off's ir check reads it), with the M9 straps alone
+# doubled 1.8%, and with both layers doubled 1.3%. A 16 um bump pad covers
+# two or three straps of its rail. pdngen's default via arrays break the
+# deck's cut spacing above M5, hence the cut pitches on M6 to M7 and M8 to
+# M9.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 0.8 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.8 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
