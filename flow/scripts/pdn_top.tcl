@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid and mesh
 # M8 and M9 carry only power. The supplies are fed at the bumps, on the M9
 # straps. Each rail has an M8 and an M9 strap every 6.25 um. The north
-# strip's elastic store memories lie up to 45 um north of the last row of
+# strip's elastic store memories reach up to 54 um north of the last row of
 # VSS bumps, and their current reaches it across M8 and down the M9 straps:
 # with a strap every 12.5 um the drop at the west memory read 2.7% on VSS
 # (the own analysis of run clean-9's routed top with every memory at its
