@@ -12,22 +12,23 @@ along the south edge, and the top level with its eight elastic store memories
 fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
-The partition reads SIGNOFF PASS in run clean-9; the top misses its drop
-limit on VSS in sign-off, and its full sign-off run of clean-9 has no
-verdict yet (see Open items). Each figure below names the run that made it.
-The current layouts are those of run clean-9, one ``make signoff`` from a
-fresh clone of commit 2259ee4 with an empty build folder, started again at
-commit 6d8b85b, which adds the partition's fourth ECO round. They hold the
-capture clock gates (section Scan), the core_clk trunk on M6 and M7 (section
-core_clk), the 513b control rows of ITU-T G.709 Annex B and the partition's
-extra M5 straps over its memories (section Power). The outline, power, drop,
-hold-buffer and open-item figures below are clean-9's. Passages that name
-an older run give that run's figures: release 1.0 (run clean-6, whose
-layouts are those of clean-5 and top-n3), capture-1 (rebuilt byte for byte
-by clean-7), and top-n4, the top on clean-7's partition with the trunk on
-M6 and M7. A passage that names no run describes release 1.0. The hand-off
-views were written from top-n4 and clean-7 and name
-commit 1cfefb4e79b3; views of clean-9 have not been written.
+Both levels read SIGNOFF PASS in run clean-10; the own checks of the top
+had not run on it when these notes were written (see Open items). Each figure below names the run that made it. The current layouts
+are those of run clean-10, a fresh clone with an empty build folder: the
+partition from synthesis to its views at commit 1101314, then
+``make signoff`` in the same clone at commit 3afc0aa and the top's sign-off
+on the feed points of commit c51f293. They hold the capture clock gates
+(section Scan), the core_clk trunk on M6 and M7 (section core_clk), the 513b
+control rows of ITU-T G.709 Annex B, the partition's extra M5 straps over
+its memories and the top's M8 and M9 straps every 6.25 um (section Power).
+The outline, power, drop, hold-buffer and open-item figures below are
+clean-10's where they name it. Passages that name an older run give that
+run's figures: release 1.0 (run clean-6, whose layouts are those of clean-5
+and top-n3), capture-1 (rebuilt byte for byte by clean-7), top-n4, the top
+on clean-7's partition with the trunk on M6 and M7, and clean-9, the layouts
+before clean-10. A passage that names no run describes release 1.0. The
+hand-off views were written from top-n4 and clean-7 and name commit
+1cfefb4e79b3; views of clean-9 and clean-10 have not been written.
 
 Placement and pins
 ==================
@@ -38,18 +39,18 @@ source. The pin sides and order below hold for every layout since release
 1.0; the pin coordinates in the hand-off views are those of top-n4 and
 clean-7.
 
-.. list-table:: Outline of clean-9
+.. list-table:: Outline of clean-10
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Size
    * - Partition core
-     - 82.08 x 204.66 um
+     - 81.22 x 203.04 um
    * - Partition die
-     - 86.40 x 208.98 um
+     - 85.54 x 207.36 um
    * - Block die
-     - 753.41 x 255.96 um (2.94:1), 192,842 um2
+     - 746.06 x 254.34 um (2.93:1), 189,754 um2
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -71,11 +72,12 @@ clean-7.
    * - West
      - ``core_clk``, ``rst_n``, ``cfg_clk_out``, ``s_axi_*``, ``scan_clk``,
        ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - On the top strip, clear of partition 0 (y = 216.1 to 252.2 um)
+     - On the top strip, clear of partition 0 (pin shapes from y = 214.9 to
+       251.0 um in clean-10)
      - M4
    * - Supply
      - ``VDD``, ``VSS``
-     - M9 straps, 12.5 um apart for each rail
+     - M9 straps, 6.25 um apart for each rail
      - M9
 
 Signal pins are at least 0.192 um apart. The block routes signals on M1 to M7
@@ -569,9 +571,11 @@ pad, and the VSS bumps are offset from the VDD bumps by half a pitch both
 ways. The drop analysis puts the VDD bumps at (25 + 50a, 25 + 50b) um and the
 VSS bumps at (50 + 50a, 50 + 50b) um from the block origin. Each bump feeds
 the M9 straps of its rail under its pad at four points a strap. On the die of
-the release layouts that gives 75 VDD and 56 VSS bumps. Each rail has an M9 strap every
-12.5 um, so a pad covers at least one strap of its rail wherever the bump grid
-of the chip falls. The drop figures below hold for the grid above, and a chip
+clean-10 that gives 75 VDD and 56 VSS bumps. Each rail has an M8 and an M9
+strap every 6.25 um, so a pad covers two or three straps of its rail
+wherever the bump grid of the chip falls. The M8 straps spread the current
+of the north strip's elastic store memories, which reach up to 54 um north of
+the last row of VSS bumps, over many M9 straps. The drop figures below hold for the grid above, and a chip
 grid placed otherwise needs the analysis run again on its own bump positions.
 
 The specification allows a static IR drop of 3% per rail. Because the drops of
@@ -589,7 +593,7 @@ assumes, so the figures below err high. Power is that of the sign-off
 workload at TT. The partition is fed over its M5 supply pins, where the
 top's M6 straps land, and the top at its bumps.
 
-.. list-table:: Power and static IR drop at 0.7 V, sign-off on clean-9
+.. list-table:: Power and static IR drop at 0.7 V, sign-off on clean-10
    :header-rows: 1
 
    * - Level
@@ -598,28 +602,33 @@ top's M6 straps land, and the top at its bumps.
      - VSS
      - Limit
    * - fec_port
-     - 37.84 mW (21.29 mW)
-     - 0.45%
-     - 0.74%
+     - 37.80 mW (21.30 mW)
+     - 0.52%
+     - 0.76%
      - 1.2%
    * - fec_top
-     - 357.9 mW (eight partitions at 37.84 mW and eight memories)
-     - 1.25%
-     - **2.63%**
+     - 357.5 mW (eight partitions at 37.80 mW and eight memories)
+     - 0.71%
+     - 1.23%
      - 1.8%
 
-The top misses on VSS, at the elastic store memory of column 0 at the west
-end of the north strip, where each memory is taken at about 5.7 mW against
-the specification's 1.5 mW.
+The worst point of the top on VSS is the elastic store memory of column 0 at
+the west end of the north strip, where each memory is taken at about 5.7 mW
+against the specification's 1.5 mW. On clean-9's grid, with M8 and M9 straps
+every 12.5 um, it read 2.63%.
 
 As a supplement, ``make check-ir`` repeats the drop analysis with the
 memories at the specification's powers, on sign-off's power report of each
-level. On clean-9 it reads 0.74% on VSS and 0.45% on VDD in the partition
-and 1.37% and 0.73% at the top.
+level. On clean-9 it read 0.74% on VSS and 0.45% on VDD in the partition
+and 1.37% and 0.73% at the top; it had not run on clean-10 when these notes
+were written.
 
 The feed points are committed for the sign-off command and written from the
 top's power grid. ``make check-feed`` writes them again from the routed top
-and fails when they differ from the committed file. On clean-9 they match.
+and fails when they differ from the committed file. On clean-9 they
+matched; those of clean-10 were written from its top's grid stage by the
+same script, and the check had not run on its routed top when these notes
+were written.
 
 What rests on estimates
 =======================
@@ -660,21 +669,12 @@ Open items
        record "core_clk trunk on the upper layers"). In the release the trunk
        lay on M4, and three earlier attempts are recorded in the run record
        "Sixth pass" (Design review, cases T1, L1 and L2).
-   * - Static IR drop of the top in sign-off
-     - 2.63% on VSS, 1.25% on VDD (clean-9); the partition passes at 0.74%
-     - 1.8%
-     - Each elastic store memory counts at its Liberty power (about 5.7 mW
-       against the specification's 1.5 mW). More VSS straps over the
-       memories need a new top layout.
-   * - Partition utilization
-     - 54.98% (clean-9)
-     - 56% within one point
-     - The floorplan's growth allowance of 10% exceeds what clean-9 grew
-       after the transcoder mend; a new floorplan means a new run.
-   * - Sign-off of the top of clean-9
-     - 23 checks passed, the rest had not ended when these notes were written
-     - SIGNOFF PASS
-     - Routing, drc and mutants to be read from a complete run.
+   * - Own checks of the top of clean-10
+     - Not run when these notes were written
+     - Each passes
+     - Flat timing, clock insertion and skew, hold-buffer and SLVT shares,
+       drop supplement, feed points, capture timing and scan shift of the
+       top come after its sign-off run in ``make signoff``.
    * - Hold repair of the top
      - Sign-off hold +4.4 ps at FF, flat functional hold +3.6 ps
        at FF (top-n3)
@@ -692,11 +692,11 @@ Open items
        S2); run clean-7 rebuilt capture-1's layouts from a clean
        checkout.
    * - Size
-     - 60,499 cells in a partition at synthesis (clean-9)
+     - 60,499 cells in a partition at synthesis (clean-10)
      - About 26,000
      - Design review, case T2.
 
-.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (clean-9)
+.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (partition of clean-10, top of clean-9)
    :header-rows: 1
 
    * - Level
@@ -707,10 +707,10 @@ Open items
      - Total
    * - fec_port
      - 0.00
-     - 0.26
-     - 2.02
-     - 1.02
-     - 3.30
+     - 0.28
+     - 1.83
+     - 1.08
+     - 3.18
    * - fec_top
      - 0.25
      - 4.33

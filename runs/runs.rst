@@ -415,6 +415,24 @@ run on that layout.
      - 
      - 
      - 
+   * - clean-10 (fresh clone, empty build folder: partition to views at 1101314, then ``make signoff`` at 3afc0aa; floorplan growth 8%, top M8 and M9 every 6.25 um)
+     - fec_port
+     - sign-off (PASS)
+     - +34.2
+     - 0
+     - +5.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,699 standard cells (61,985 cells)
+   * - clean-10
+     - fec_top
+     - sign-off (PASS)
+     - +138.8
+     - 0
+     - +7.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,275 standard cells (22,946 cells)
 
 Records:
 
@@ -505,3 +523,9 @@ Records:
   its Figure B.2, the partition's extra M5 straps over the macros, run
   clean-8 and where it stopped, the partition's fourth ECO round and run
   clean-9 of both levels, whose partition reads SIGNOFF PASS.
+* "Partition utilization and the top's upper mesh": the partition's
+  floorplan growth allowance cut to 8%, the top's M8 and M9 straps doubled
+  after the own drop analysis of clean-9's routed top at the memories'
+  Liberty power, and run clean-10 of both levels, whose partition reads
+  SIGNOFF PASS at 55.97% utilization. A rehearsal of ``.ci/run`` on a fresh
+  clone of bf5dd61 with an empty HOME passed in 28 min 51 s.

@@ -15,52 +15,48 @@ ASAP7, with core_clk at 1.0625 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/fec_port_route.png" alt="fec_port routed" width="160">
 
-`fec_top` and `fec_port` of run clean-9 after detailed routing and fill:
+`fec_top` and `fec_port` of run clean-10 after detailed routing and fill:
 the eight partitions in one row along the south edge, the elastic store
 macros and the top's logic on the north strip; in the partition the FIFO
 macros in the south corners and the codeword buffer macros on the west and
 east edges. Drawn by `flow/scripts/picture.py`, as `make pictures` does.
 
-**Status: `fec_port` reads SIGNOFF PASS; `fec_top` misses its drop limit on VSS.** Both
-layouts are those of run clean-9: `make signoff` in a fresh clone of commit
-2259ee4 with an empty HOME and an empty build folder, stopped while the
-partition's views were written from its third ECO round and started again
-in the same build folder at commit 6d8b85b, which adds the partition's
-fourth ECO round. By the content stamps it kept the partition's stages
-before that round and ran the round and everything after it, the whole top
-included (run record "Control rows to G.709 and straps over the FIFO
-macros"). The 513b control rows follow ITU-T G.709 Annex B, and the
-partition's M5 straps cross each FIFO macro with at least two straps of
-each net.
+**Status: `fec_port` and `fec_top` both read SIGNOFF PASS.**
+Both layouts are those of run clean-10, a fresh clone with an empty HOME
+and an empty build folder: the partition from synthesis to its views at
+commit 1101314, then `make signoff` in the same clone at commit 3afc0aa,
+which changes only the top's grid, and the top's sign-off on the feed
+points of commit c51f293 (run record "Partition utilization and the top's
+upper mesh"). The run was not stopped. The 513b control rows follow ITU-T
+G.709 Annex B, and the partition's M5 straps cross each FIFO macro with at
+least two straps of each net.
 
-- `fec_port` passes 28 checks, `power` and `ir` among them: the static
-  drop is 0.74% on VSS and 0.45% on VDD against 1.2%, with the memories at
-  their Liberty power.
-- `fec_top`: sign-off's `ir` check, run alone (`--only power,ir`),
-  reads 2.63% on VSS against 1.8% at the elastic store memory of column 0,
-  with each memory at its Liberty power (about 5.7 mW against the
-  specification's 1.5 mW); VDD reads 1.25%, and `power` passes (357.9 mW
-  at TT). The row `fec_top:ir` in `signoff/pending` keeps it open. Of the
-  top's full sign-off run in `make signoff`, 23 checks had passed when
-  this commit was made (timing, clocks, electrical, LVS, bench, gate level
-  and coverage among them); routing, drc, mutants and ir were still
-  running, so the top has no verdict of clean-9 yet.
+- `fec_port` passes 28 checks: setup +34.2 ps, hold +5.1 ps at FF, static
+  drop 0.76% on VSS and 0.52% on VDD against 1.2% with the memories at
+  their Liberty power. Its utilization is 55.97% (`make check-utilization`).
+- `fec_top` passes 29 checks in its full sign-off run in `make signoff`,
+  `ir` among them: 1.23% on VSS and 0.71% on VDD against 1.8%, with each
+  memory at its Liberty power (the drop read 2.63% on VSS on clean-9's
+  grid). Setup is +138.8 ps at SS and hold +7.1 ps at FF; routing and the
+  deck are clean and LVS passes. The pending list is empty.
 - The hand-off views (`make handoff`) have not been written from
-  clean-9's layouts; those of the layouts before it name commit
+  clean-10's layouts; those of the layouts before clean-9 name commit
   1cfefb4e79b3.
 
 The run records "Release 1.0", "Capture clocks", "Clean run of the capture
-commits", "core_clk trunk on the upper layers" and "Control rows to G.709
-and straps over the FIFO macros" give the details.
+commits", "core_clk trunk on the upper layers", "Control rows to G.709 and
+straps over the FIFO macros" and "Partition utilization and the top's upper
+mesh" give the details.
 
 ## Targets and results
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
-estimates. Figures are those of run clean-9: the partition's recorded
-sign-off run, the checks of the top's sign-off run that had ended when this
-commit was made, its `ir` and `power` checks run alone, and our own checks
-on the same layouts.
+estimates. Figures are those of run clean-10: the recorded sign-off runs of both levels and the partition's own
+checks. A figure marked (clean-9) is that of
+the layouts before clean-10, given where the own check of the top had not
+run on clean-10 when this commit was made; it does not describe the
+current top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,41 +68,42 @@ on the same layouts.
 | Input FIFO reset isolation | proved | proved by k-induction at the specified reset lengths (21 s) | `make -C tests/formal` |
 | 513b control rows to ITU-T G.709 Annex B | every type at every position | bench case `control_codes` passes at RTL and at gate level | partition sign-off `bench`, `gatesim` |
 | Line and branch coverage | 90% | 100% lines and branches in the partition; the top's check passes | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top on this RTL 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design, mutant 102 on this RTL in 4,337 s | partition sign-off `mutants`; the top's draw before this layout; `make mutant-proofs` |
-| Partition setup at SS, both modes | met | +26.0 ps (shift +3,112.5 ps) | partition sign-off |
-| Partition hold at SS and FF, both modes | met | +5.8 ps at FF, +14.3 ps at SS | partition sign-off |
-| Top setup and hold, both modes | met | sign-off `slack` passes, 39 of 39 items | top sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30, 18 of 20; top 29 of 30, 19 of 20; every survivor (top 16 and 102, partition 4, 101 and 104) proved equal to the design, mutant 102 on this RTL in 4,337 s | partition sign-off `mutants`; the top's draw before this layout; `make mutant-proofs` |
+| Partition setup at SS, both modes | met | +34.2 ps (shift +3,139.1 ps) | partition sign-off |
+| Partition hold at SS and FF, both modes | met | +5.1 ps at FF, +9.8 ps at SS | partition sign-off |
+| Top setup and hold, both modes | met | setup +138.8 ps at SS (shift +3,866.6 ps), hold +7.1 ps at FF and +27.2 ps at SS in both modes; sign-off `slack` passes, 39 of 39 items | top sign-off |
 | Gate-level simulation | passes | 24 of 24 runs at each level | sign-off `gatesim` |
 | RTL and equivalence comparisons | pass | pass at both levels | sign-off `rtl`, `equiv` |
-| Flat timing over the hierarchy | met | functional: setup +26.1 ps, hold +16.5 ps at SS and +5.8 ps at FF; shift at SS: setup +3,168.2 ps, hold +16.5 ps; shift at FF had not ended at the commit | `make check-flat` |
-| Partition utilization (cells and taps over the core less macros) | 56% within one point | **54.98% (miss)** | `make check-utilization` |
-| Partition outline | die at most 18,500 um2 | 86.40 x 208.98 um, 18,056 um2 | partition sign-off |
-| Top outline | die at most 200,000 um2, about 3:1 | 753.41 x 255.96 um (2.94:1), 192,842 um2 | layout of clean-9 |
-| Partition size | about 26,000 cells | 62,211 placed cells (60,499 at synthesis) | partition sign-off |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 557.0 to 576.4 ps | `make check-clocks-flat` |
-| rx_clk insertion | at most 350 ps | 174.8 to 176.0 ps | `make check-clocks-flat` |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | 173.7 ps | `make check-clocks-flat` |
-| Skew per domain | 80 ps | core_clk 35.6 ps in each partition, cfg_clk 11.1 ps | `make check-clocks-flat` |
-| core_clk skew over the hierarchy | 100 ps | 61.1 ps (top registers 535.0 to 582.8 ps, partition flops 541.1 to 596.1 ps) | `make check-clocks-flat` |
-| Port register clock spread | 5% of the period (47.1 ps) | partition 14.2 ps at SS; the top's `clocks` check passes | sign-off `clocks` |
-| Hold-buffer area | at most 8% per level | 3.30% partition, 6.48% top | `make check-hold` |
-| SLVT share | at most 32% per level | 8.05% partition, 6.97% top | `make check-slvt` |
-| Static IR drop, sign-off (memories at their Liberty power) | 1.2% partition, 1.8% top | partition 0.74% VSS, 0.45% VDD; **top 2.63% VSS (miss)**, 1.25% VDD | sign-off `ir` |
-| Static IR drop, supplement (memories at 1.5 and 0.6 mW) | 1.2% partition, 1.8% top | partition 0.74% VSS, 0.45% VDD; top 1.37% VSS, 0.73% VDD | `make check-ir` |
+| Flat timing over the hierarchy | met | (clean-9) functional: setup +26.1 ps, hold +16.5 ps at SS and +5.8 ps at FF; shift at SS: setup +3,168.2 ps, hold +16.5 ps; shift at FF had not ended at the commit | `make check-flat` |
+| Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.97% | `make check-utilization` |
+| Partition outline | die at most 18,500 um2 | 85.54 x 207.36 um, 17,737 um2 | partition sign-off |
+| Top outline | die at most 200,000 um2, about 3:1 | 746.06 x 254.34 um (2.93:1), 189,754 um2 | layout of clean-10 |
+| Partition size | about 26,000 cells | 61,985 placed cells (60,499 at synthesis) | partition sign-off |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | (clean-9) 557.0 to 576.4 ps | `make check-clocks-flat` |
+| rx_clk insertion | at most 350 ps | (clean-9) 174.8 to 176.0 ps | `make check-clocks-flat` |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | (clean-9) 173.7 ps | `make check-clocks-flat` |
+| Skew per domain | 80 ps | core_clk 37.8 ps and rx_clk 8.4 ps in the partition alone; (clean-9) cfg_clk 11.1 ps | `make check-clocks-port`, `make check-clocks-flat` |
+| core_clk skew over the hierarchy | 100 ps | (clean-9) 61.1 ps (top registers 535.0 to 582.8 ps, partition flops 541.1 to 596.1 ps) | `make check-clocks-flat` |
+| Port register clock spread | 5% of the period (47.1 ps) | partition 9.4 ps at SS; the top's `clocks` check passes | sign-off `clocks` |
+| Hold-buffer area | at most 8% per level | 3.18% partition; (clean-9) 6.48% top | `make check-hold` |
+| SLVT share | at most 32% per level | 8.11% partition; (clean-9) 6.97% top | `make check-slvt` |
+| Static IR drop, sign-off (memories at their Liberty power) | 1.2% partition, 1.8% top | partition 0.76% VSS, 0.52% VDD; top 1.23% VSS, 0.71% VDD | sign-off `ir` |
+| Static IR drop, supplement (memories at 1.5 and 0.6 mW) | 1.2% partition, 1.8% top | (clean-9) partition 0.74% VSS, 0.45% VDD; top 1.37% VSS, 0.73% VDD | `make check-ir` |
 | Slew and load | within limits | met at both levels | sign-off `electrical` |
-| DRC and LVS | clean | partition: router, deck and LVS clean; top: LVS passes, routing and deck had not ended at the commit | sign-off `routing`, `drc`, `lvs` |
-| Capture-mode timing, each capture group alone | met | partition alone and top on the models pass in both groups at SS and FF (lowest hold +5.8 ps, partition core group at FF); flat had not ended at the commit | `make check-capture` |
-| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top not ended at the commit | `make scan-port scan-top` |
+| DRC and LVS | clean | partition: router, deck and LVS clean; top: router and deck clean (0 markers), LVS passes | sign-off `routing`, `drc`, `lvs` |
+| Capture-mode timing, each capture group alone | met | (clean-9) partition alone and top on the models pass in both groups at SS and FF (lowest hold +5.8 ps, partition core group at FF); flat had not ended at the commit | `make check-capture` |
+| Scan shift through every chain | passes | (clean-9) partition: 4 chains pass (1,640 shift cycles); top not ended | `make scan-port scan-top` |
 
-The hold-buffer tables by cause, from `make check-hold` on clean-9:
+The hold-buffer tables by cause, from `make check-hold`: the partition of
+clean-10, the top of clean-9:
 
-| Cause | fec_port (% of 8,712 um2) | fec_top |
+| Cause | fec_port (% of 8,699 um2, clean-10) | fec_top (clean-9) |
 |---|---|---|
-| macro pin | 0.26 | 4.33 (elastic store memory data and address pins) |
-| scan shift | 2.02 | 1.53 |
+| macro pin | 0.28 | 4.33 (elastic store memory data and address pins) |
+| scan shift | 1.83 | 1.53 |
 | domain crossing | 0.00 | 0.25 |
-| other | 1.02 | 0.37 |
-| total | 3.30 | 6.48 |
+| other | 1.08 | 0.37 |
+| total | 3.18 | 6.48 |
 
 ## RTL freeze
 
@@ -139,35 +136,19 @@ and the bit order of POS and CB TYPE.
 Each miss of the sign-off command stands in `signoff/pending` with its
 figure and cause, and the run records give the details. In short:
 
-- The top's static drop on VSS is 2.63% in sign-off (clean-9) against its
-  1.8%, at the west end of the north strip under the elastic store memory
-  of column 0. Sign-off takes each of the eight memories at its Liberty
-  power, mostly the clock pins' energy, about 5.7 mW each, where the
-  specification assumes 1.5 mW; at the specification's powers our own
-  analysis reads 1.37% on VSS and 0.73% on VDD. The top's VSS grid over the
-  north strip does not carry the Liberty's memory current within the
-  limit; more VSS straps over the memories would be the mend. The
-  partition passes at 0.74%.
-- The top's sign-off run of clean-9 had not ended when this commit was
-  made (see Status), and `make signoff`'s own checks of the top ran
-  separately on the same layout (below); the top's `scan-top`, flat
-  capture timing and flat shift timing at FF had not ended either.
-- The partition's utilization is 54.98% in clean-9 against 56% within one
-  point (`make check-utilization` fails). The floorplan sizes the core for
-  the synthesized area, the scan flops and 10% of growth; clean-9 grew less
-  than that after the transcoder mend. A new floorplan, and so a new run of
-  every stage, is needed to mend it.
+- The own checks of the top that `make signoff` runs after
+  the top's sign-off (flat timing, clock insertion and skew over the
+  hierarchy, hold-buffer and SLVT shares of the top, the drop supplement,
+  the feed points, capture timing and `scan-top`) had not run on clean-10
+  at this commit; the table gives clean-9's figures for them, marked so.
 - The partition's first ECO round routes every net again, and its
   incremental global route sends some changed nets round crowded M4 rows
   (an rx FIFO clock leaf grew from 26 to 114 um). The fourth ECO round
   repairs the slew that this causes, but the detours stay in the layout.
-- clean-9 was stopped once and started again in its build folder after the
-  fourth ECO round was added (see Status); no uninterrupted run of commit
-  6d8b85b or later has been made.
 - The bench case `control_codes` runs only in the partition's sign-off
   bench, since the top's list already holds the command's limit of 12
   runs. The top's bench simulates the partitions from their RTL.
-- The hand-off views have not been written from clean-9.
+- The hand-off views have not been written from clean-10.
 - Capture mode is no longer open: the capture clock gates of the commits
   after release 1.0 pulse either the core and cfg domains or the rx
   domains, and clean-7 and top-n4 meet capture timing at each level and flat.
@@ -196,13 +177,14 @@ figure and cause, and the run records give the details. In short:
 - The top's ECO rounds still repair hold on the parasitics of the round
   before, and the last round then routes every net again, so its repair
   does not see the final wires. Repair on sign-off's own extraction was
-  not built. In clean-9 flat functional hold is met by 5.8 ps at FF.
+  not built. In clean-9 flat functional hold is met by 5.8 ps at FF; the
+  flat check of clean-10 had not run at this commit.
 - In the hand-off Liberty models, the arcs of the reset inputs (`rst_n`,
   and `rx_rst_n` in the partition) relate to one of the several clocks
   that each input reaches, and the model writer picks a different one from
   run to run (clean-6 and top-n3 differ there and nowhere else). A chip's
   timing of those inputs should use the SDC and netlist views.
-- The partition synthesizes to 60,499 cells (clean-9) against the planned
+- The partition synthesizes to 60,499 cells (clean-9 and clean-10) against the planned
   26,000 (Design review, case T2).
 - The monolithic proof of the solver's pending flag stays undecided in
   `make mutant-proofs`; the split proof decides mutant 104.
