@@ -1,3 +1,0 @@
-# DEF of a stage, for the layout picture
-read_db $::env(PICTURE_DB)
-write_def $::env(PICTURE_DEF)
