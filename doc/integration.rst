@@ -12,8 +12,9 @@ along the south edge, and the top level with its eight elastic store memories
 fills a strip above them. The kit is ASAP7. Setup is closed at SS (0.63 V,
 100 C) and hold at SS and FF, with core_clk at 1.0625 GHz.
 
-Both levels read SIGNOFF PASS in run clean-10; the own checks of the top
-had not run on it when these notes were written (see Open items). Each figure below names the run that made it. The current layouts
+Both levels read SIGNOFF PASS in run clean-10, and every own check of
+``make signoff`` passes on its layouts. Each figure below names the run that
+made it. The current layouts
 are those of run clean-10, a fresh clone with an empty build folder: the
 partition from synthesis to its views at commit 1101314, then
 ``make signoff`` in the same clone at commit 3afc0aa and the top's sign-off
@@ -27,8 +28,8 @@ run's figures: release 1.0 (run clean-6, whose layouts are those of clean-5
 and top-n3), capture-1 (rebuilt byte for byte by clean-7), top-n4, the top
 on clean-7's partition with the trunk on M6 and M7, and clean-9, the layouts
 before clean-10. A passage that names no run describes release 1.0. The
-hand-off views were written from top-n4 and clean-7 and name commit
-1cfefb4e79b3; views of clean-9 and clean-10 have not been written.
+hand-off views were written from clean-10's layouts and name run clean-10 and
+commit 74f09e56bf55.
 
 Placement and pins
 ==================
@@ -36,8 +37,7 @@ Placement and pins
 The block is placed with its south edge towards the PCS, its north edge
 towards the mapper and its west edge towards the control fabric and the clock
 source. The pin sides and order below hold for every layout since release
-1.0; the pin coordinates in the hand-off views are those of top-n4 and
-clean-7.
+1.0; the pin coordinates in the hand-off views are those of clean-10.
 
 .. list-table:: Outline of clean-10
    :header-rows: 1
@@ -97,35 +97,35 @@ Clocks
      - Pin
      - Frequency
      - Target at SS
-     - top-n3 at SS
+     - clean-10 at SS
    * - core_clk
      - West, in
      - 1.0625 GHz (941.176 ps)
      - Mean of 545 to 595 ps from the pin to the partition flops. Skew
        80 ps in a partition and 100 ps over the block.
-     - 714.0 to 735.0 ps over the eight partitions. Skew at most 32.1 ps
-       in a partition and 90.0 ps over the block, the cfg divider aside.
+     - 560.3 to 574.8 ps over the eight partitions. Skew 37.8 ps in a
+       partition and 62.4 ps over the block, the cfg divider aside.
    * - cfg_clk_out
      - West, out
      - 531.25 MHz (core_clk divided by 2)
      - cfg_clk at most 420 ps from the output cell of the divider, skew
        80 ps
-     - cfg_clk 177.4 ps, skew 15.0 ps. The edge left the pin 776 ps after
+     - cfg_clk 174.2 ps, skew 11.1 ps. The edge left the pin 776 ps after
        the core_clk edge at its pin in clean-5.
    * - rx_clk[i]
      - South, under partition i
      - 664.0625 MHz at 50G, 322.27 MHz at 25G
      - At most 350 ps from the pin, skew 80 ps
-     - 178.8 to 179.5 ps, skew 22.8 ps
+     - 173.3 to 174.8 ps, skew 8.4 ps
    * - scan_clk
      - West, in
      - 100 MHz, shift only
      - None
-     - 748.9 ps mean at the port registers of the top
+     - 639.7 ps mean at the port registers of the top
 
 The insertion figures are the mean arrival over the flops of a domain in the
-flat layout of top-n3, from ``make check-clocks-flat``. The scan_clk figure
-comes from the sign-off clock check of the top in top-n3, and the
+flat layout of clean-10, from ``make check-clocks-flat``. The scan_clk figure
+comes from the sign-off run of the top in clean-10, and the
 cfg_clk_out edge (late arrival, with derate) from the sign-off timing of the
 top in clean-5.
 
@@ -140,32 +140,29 @@ them, are trimmed to the mean arrival of the partitions. The lane paths then
 run between registers that are clocked about together, which is what the lane
 budgets assume.
 
-In top-n3 this is still not met. The partition flops arrive at 714.0 to
-735.0 ps and the registers of the top at a mean of 690.6 ps, about 95 to
-140 ps after the 595 ps of the mapper. Chip timing on the Liberty models of
-the block sees the real arrival, because the models carry the clock tree
-paths. The layout aimed at 570 ps, with about 340 ps from the pin to each
-partition pin and a mean of about 230 ps inside the partition (the plan,
-section Clocks). The partition adds 283.5 ps at SS (sign-off of fec_port), so
-the trunk reaches the partition pins at about 410 to 440 ps. Each BUFx16f
-stage of the trunk takes some 35 ps at SS whatever its wire, which bounds
-how early the trunk can be.
+Chip timing on the Liberty models of the block sees the real arrival,
+because the models carry the clock tree paths. The layout aims at 570 ps,
+with about 340 ps from the pin to each partition pin and a mean of about
+230 ps inside the partition (the plan, section Clocks). In clean-10 the
+partition adds a mean of 255.5 ps at SS (the latency that its SS view gives
+the top), so the trunk reaches the partition pins at about 305 to 320 ps.
+Each BUFx16f stage of the trunk takes some 35 ps at SS whatever its wire,
+which bounds how early the trunk can be.
 
-In top-n4 the window is met. The trunk runs on M6 and M7 with SLVT buffers,
-and reaches the partition pins at 325.5 to 344.2 ps. The partition flops
-arrive at 566.2 to 584.1 ps, and the top's registers at 544.0 to 577.8 ps
-(mean 557.9 ps), so the lane registers now launch about 130 ps earlier than
-in top-n3. The 528 port registers lie within 14.4 ps of their mean at SS.
-
-The 528 port registers of the top lie within 31.6 ps of their mean at SS in
-top-n3 (25.4 ps at TT, 21.3 ps at FF), against 47.1 ps.
+Since top-n4 the window is met, with the trunk on M6 and M7 and SLVT
+buffers. In clean-10 (``make check-clocks-flat``) the partition flops arrive
+at a mean of 560.3 to 574.8 ps, partition by partition (542.4 to 594.7 ps
+over all of them), and the top's registers at 532.3 to 577.2 ps (mean
+549.0 ps); the skew over the hierarchy is 62.4 ps. The 528 port registers of
+the top lie within 27.9 ps of their mean at SS (20.3 ps at TT, 16.5 ps at FF;
+sign-off ``clocks`` of clean-10), against 47.1 ps.
 
 Each elastic store memory takes its clock from a tap of the register tree
 110 to 150 ps before the tree's target, through a BUFx4 of its own placed
 beside the tap's driver, so that the tap net carries one pin and no wire.
 The memories are thus clocked ahead of the registers that write them, which
-eases hold at their address and data pins. In the flat layout of top-n3
-they arrive at a mean of 656.6 ps, about 34 ps ahead of the mean of the
+eases hold at their address and data pins. In the flat layout of clean-10
+they arrive at a mean of 503.7 ps, about 45 ps ahead of the mean of the
 top's registers.
 
 In scan mode a clock mux beside the ``core_clk`` pin puts scan_clk on the
@@ -257,9 +254,9 @@ models. ``rst_n`` and ``rx_rst_n`` are asynchronous. They need no timing
 relation to any clock on the chip, and inside the block each is bounded by one
 period of the domain that it resets.
 
-On the partition models, the worst slack of the top in top-n3 over both
-modes is +77.5 ps for setup at SS, and +4.4 ps for hold at FF (+28.4 ps at
-SS).
+On the partition models, the worst slack of the top in clean-10's sign-off
+is +138.8 ps for setup at SS in the functional mode (+3,866.6 ps in shift),
+and +7.1 ps for hold at FF (+27.2 ps at SS) in both modes.
 
 Hand-off views
 --------------
@@ -309,16 +306,17 @@ clocks, and each model relates their arcs to one of them, which the model
 writer picks differently from run to run. Time those inputs with the netlist,
 SPEF and SDC views.
 
-``make handoff`` also reads each view back against the layout. On the
-release layouts (``make handoff RUN_NAME=clean-6`` at commit f3e4d7c) the
-GDS, both abstracts and every model of both levels agree with the layout.
+``make handoff`` also reads each view back against the layout. On
+clean-10's layouts (``make handoff RUN_NAME=clean-10`` at commit
+74f09e56bf55) the GDS, both abstracts and all 12 models of both levels agree
+with the layout, with no miss.
 The first flops of the top's chains sit behind the rx FIFO's input clock
 gate in each partition. The top's shift constraints hold ``rx_valid`` low,
 and OpenSTA then takes the gate's output as constant 0 without looking at
 ``SE``. The hand-off sessions therefore read the gates' enable pins as plain
 inputs, and the shift models of the top carry the setup and hold arcs of all
-16 scan inputs against scan_clk. At SS ``scan_in[0]`` must be held 515.6 ps
-after the scan_clk edge at its pin (top-n3's views), because scan_clk
+16 scan inputs against scan_clk. At SS ``scan_in[0]`` must be held up to
+426.8 ps after the scan_clk edge at its pin (clean-10's views), because scan_clk
 reaches the first flops of partition 0 through the top's row tree and the
 partition's rx root and clock gate.
 
@@ -619,16 +617,13 @@ every 12.5 um, it read 2.63%.
 
 As a supplement, ``make check-ir`` repeats the drop analysis with the
 memories at the specification's powers, on sign-off's power report of each
-level. On clean-9 it read 0.74% on VSS and 0.45% on VDD in the partition
-and 1.37% and 0.73% at the top; it had not run on clean-10 when these notes
-were written.
+level. On clean-10 it reads 0.76% on VSS and 0.52% on VDD in the partition
+and 0.74% and 0.58% at the top.
 
 The feed points are committed for the sign-off command and written from the
 top's power grid. ``make check-feed`` writes them again from the routed top
-and fails when they differ from the committed file. On clean-9 they
-matched; those of clean-10 were written from its top's grid stage by the
-same script, and the check had not run on its routed top when these notes
-were written.
+and fails when they differ from the committed file. On clean-10's routed
+top they match.
 
 What rests on estimates
 =======================
@@ -663,21 +658,15 @@ Open items
      - Target
      - Cause and next step
    * - core_clk insertion to the partition flops
-     - 714.0 to 735.0 ps (top-n3); 557.0 to 576.4 ps (clean-9)
+     - 714.0 to 735.0 ps (top-n3); 560.3 to 574.8 ps (clean-10)
      - 545 to 595 ps
      - Met since top-n4, whose trunk runs on M6 and M7 with SLVT buffers (run
        record "core_clk trunk on the upper layers"). In the release the trunk
        lay on M4, and three earlier attempts are recorded in the run record
        "Sixth pass" (Design review, cases T1, L1 and L2).
-   * - Own checks of the top of clean-10
-     - Not run when these notes were written
-     - Each passes
-     - Flat timing, clock insertion and skew, hold-buffer and SLVT shares,
-       drop supplement, feed points, capture timing and scan shift of the
-       top come after its sign-off run in ``make signoff``.
    * - Hold repair of the top
-     - Sign-off hold +4.4 ps at FF, flat functional hold +3.6 ps
-       at FF (top-n3)
+     - Sign-off hold +7.1 ps at FF, flat functional hold +5.1 ps
+       at FF, inside a partition (clean-10)
      - Met
      - The ECO rounds of the top still repair hold on the parasitics of the
        round before, not on those of the last route.
@@ -696,7 +685,7 @@ Open items
      - About 26,000
      - Design review, case T2.
 
-.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (partition of clean-10, top of clean-9)
+.. list-table:: Hold-buffer area by cause, percent of the standard-cell area (clean-10)
    :header-rows: 1
 
    * - Level
@@ -712,8 +701,8 @@ Open items
      - 1.08
      - 3.18
    * - fec_top
-     - 0.25
-     - 4.33
-     - 1.53
-     - 0.37
-     - 6.48
+     - 0.18
+     - 3.79
+     - 1.56
+     - 0.35
+     - 5.88

@@ -528,4 +528,7 @@ Records:
   after the own drop analysis of clean-9's routed top at the memories'
   Liberty power, and run clean-10 of both levels, whose partition reads
   SIGNOFF PASS at 55.97% utilization. A rehearsal of ``.ci/run`` on a fresh
-  clone of bf5dd61 with an empty HOME passed in 28 min 51 s.
+  clone of bf5dd61 with an empty HOME passed in 28 min 51 s. Every own
+  check of ``make signoff`` passes on clean-10, ``make check-faults``
+  catches its nine faults there, and the hand-off views of clean-10 read
+  back with no miss.

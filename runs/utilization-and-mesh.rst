@@ -178,5 +178,55 @@ sign-off run took 43 min from 01:52.
 Sign-off's ir check run alone (``--only power,ir``) on the top's routed
 database before its ECO rounds read 1.23% on VSS and 0.73% on VDD at
 356.9 mW; that reading removed the pending row before the full run.
-The own checks of the top had not run when the commit with these figures
-was made.
+Own checks and hand-off views of clean-10
+-----------------------------------------
+
+``make signoff`` was stopped in its last phase, the own checks, before
+they ended. They ran in full the next day, in a new clean
+checkout of commit 74f09e5 on clean-10's build folder (``make -k -j 3
+signoff-checks``, 04:37 to 05:29; by the content stamps every stage of both
+levels was kept). Every check passes:
+
+.. list-table:: Own checks of clean-10
+   :header-rows: 1
+
+   * - Check
+     - clean-10
+   * - Flat timing, functional (``make check-flat``)
+     - setup +34.3 ps at SS; hold +9.8 ps at SS, +5.1 ps at FF, both inside
+       a partition (syndrome bank to solver ring)
+   * - Flat timing, shift
+     - setup +3,303.8 ps at SS; hold +9.8 ps at SS, +5.1 ps at FF
+   * - core_clk insertion to the partition flops, mean per partition
+     - 560.3 to 574.8 ps (window 545 to 595 ps)
+   * - core_clk skew over the hierarchy
+     - 62.4 ps (top registers 532.3 to 577.2 ps, partition flops 542.4 to
+       594.7 ps)
+   * - rx_clk and cfg_clk insertion, skew
+     - 173.3 to 174.8 ps, 8.4 ps; 174.2 ps, 11.1 ps
+   * - Hold buffers, SLVT share of the top
+     - 5.88% (macro pin 3.79, scan shift 1.56, crossing 0.18, other 0.35);
+       7.06%
+   * - Drop supplement, memories at 1.5 and 0.6 mW
+     - partition 0.76% VSS, 0.52% VDD; top 0.74% VSS, 0.58% VDD
+   * - Feed points
+     - the committed file matches the routed top's grid
+   * - Capture timing, each group, partition alone, top on the models, flat
+     - all pass at SS and FF; lowest hold +5.1 ps (core group at FF, in the
+       partition and flat)
+   * - Scan shift
+     - partition 4 chains (1,640 shift cycles), top 16 chains (3,265 shift
+       cycles), and each capture pulse changes only its own group's flops
+
+The top's hold-buffer share fell from 6.48% in clean-9 to 5.88%, mostly at
+the elastic store memories' pins (4.33% to 3.79%). ``make check-faults``
+then ran on the same layouts, and each of its nine planted faults fails its
+check.
+
+``make handoff RUN_NAME=clean-10`` ran in the same checkout (04:38 to
+05:38) and wrote the views of both levels, which name run clean-10 and
+commit 74f09e56bf55. Every read-back passes with no miss: both abstracts
+(179 partition pins, 1,346 top pins), the GDS (eight partition copies,
+147 cells compared) and the 12 Liberty models (two levels, two modes, three
+corners). In the top's shift model at SS, ``scan_in[0]`` needs a hold of
+up to 426.8 ps after the scan_clk edge at its pin.

@@ -27,21 +27,30 @@ and an empty build folder: the partition from synthesis to its views at
 commit 1101314, then `make signoff` in the same clone at commit 3afc0aa,
 which changes only the top's grid, and the top's sign-off on the feed
 points of commit c51f293 (run record "Partition utilization and the top's
-upper mesh"). The run was not stopped. The 513b control rows follow ITU-T
+upper mesh"). No layout stage and neither sign-off run was stopped; the
+own checks of `make signoff` ran in full in a clean checkout of commit
+74f09e5 on the same build folder. The 513b control rows follow ITU-T
 G.709 Annex B, and the partition's M5 straps cross each FIFO macro with at
-least two straps of each net.
+least two straps of each net. Every ECO stage in `flow/` runs in `make` on
+these layouts (the top's metal ECO on an empty marker list); no ECO script
+or metal patch of an earlier layout stands outside the build.
 
 - `fec_port` passes 28 checks: setup +34.2 ps, hold +5.1 ps at FF, static
   drop 0.76% on VSS and 0.52% on VDD against 1.2% with the memories at
   their Liberty power. Its utilization is 55.97% (`make check-utilization`).
 - `fec_top` passes 29 checks in its full sign-off run in `make signoff`,
   `ir` among them: 1.23% on VSS and 0.71% on VDD against 1.8%, with each
-  memory at its Liberty power (the drop read 2.63% on VSS on clean-9's
-  grid). Setup is +138.8 ps at SS and hold +7.1 ps at FF; routing and the
+  memory at its Liberty power. Setup is +138.8 ps at SS and hold +7.1 ps at FF; routing and the
   deck are clean and LVS passes. The pending list is empty.
-- The hand-off views (`make handoff`) have not been written from
-  clean-10's layouts; those of the layouts before clean-9 name commit
-  1cfefb4e79b3.
+- Every own check of `make signoff`'s last phase passes on clean-10's
+  layouts (flat timing, clock insertion and skew over the hierarchy,
+  hold-buffer and SLVT shares, drop supplement, feed points, capture timing
+  and scan shift of both levels), and `make check-faults` sees each planted
+  fault fail on them.
+- The hand-off views (`make handoff RUN_NAME=clean-10`) were written from
+  clean-10's layouts in a clean checkout of commit 74f09e5 and name it;
+  every read-back passes (both abstracts, the GDS and the 12 Liberty
+  models).
 
 The run records "Release 1.0", "Capture clocks", "Clean run of the capture
 commits", "core_clk trunk on the upper layers", "Control rows to G.709 and
@@ -52,11 +61,8 @@ mesh" give the details.
 
 Timing is at SS for setup and at SS and FF for hold, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views, so SRAM paths are
-estimates. Figures are those of run clean-10: the recorded sign-off runs of both levels and the partition's own
-checks. A figure marked (clean-9) is that of
-the layouts before clean-10, given where the own check of the top had not
-run on clean-10 when this commit was made; it does not describe the
-current top.
+estimates. Figures are those of run clean-10: the recorded sign-off runs of
+both levels and the own checks of `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,36 +80,35 @@ current top.
 | Top setup and hold, both modes | met | setup +138.8 ps at SS (shift +3,866.6 ps), hold +7.1 ps at FF and +27.2 ps at SS in both modes; sign-off `slack` passes, 39 of 39 items | top sign-off |
 | Gate-level simulation | passes | 24 of 24 runs at each level | sign-off `gatesim` |
 | RTL and equivalence comparisons | pass | pass at both levels | sign-off `rtl`, `equiv` |
-| Flat timing over the hierarchy | met | (clean-9) functional: setup +26.1 ps, hold +16.5 ps at SS and +5.8 ps at FF; shift at SS: setup +3,168.2 ps, hold +16.5 ps; shift at FF had not ended at the commit | `make check-flat` |
+| Flat timing over the hierarchy | met | functional: setup +34.3 ps, hold +9.8 ps at SS and +5.1 ps at FF; shift: setup +3,303.8 ps at SS, hold +9.8 ps at SS and +5.1 ps at FF | `make check-flat` |
 | Partition utilization (cells and taps over the core less macros) | 56% within one point | 55.97% | `make check-utilization` |
 | Partition outline | die at most 18,500 um2 | 85.54 x 207.36 um, 17,737 um2 | partition sign-off |
 | Top outline | die at most 200,000 um2, about 3:1 | 746.06 x 254.34 um (2.93:1), 189,754 um2 | layout of clean-10 |
 | Partition size | about 26,000 cells | 61,985 placed cells (60,499 at synthesis) | partition sign-off |
-| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | (clean-9) 557.0 to 576.4 ps | `make check-clocks-flat` |
-| rx_clk insertion | at most 350 ps | (clean-9) 174.8 to 176.0 ps | `make check-clocks-flat` |
-| cfg_clk insertion from the divider's buffer | at most 420 ps | (clean-9) 173.7 ps | `make check-clocks-flat` |
-| Skew per domain | 80 ps | core_clk 37.8 ps and rx_clk 8.4 ps in the partition alone; (clean-9) cfg_clk 11.1 ps | `make check-clocks-port`, `make check-clocks-flat` |
-| core_clk skew over the hierarchy | 100 ps | (clean-9) 61.1 ps (top registers 535.0 to 582.8 ps, partition flops 541.1 to 596.1 ps) | `make check-clocks-flat` |
+| core_clk insertion to the partition flops, mean from the pin | 545 to 595 ps | 560.3 to 574.8 ps | `make check-clocks-flat` |
+| rx_clk insertion | at most 350 ps | 173.3 to 174.8 ps | `make check-clocks-flat` |
+| cfg_clk insertion from the divider's buffer | at most 420 ps | 174.2 ps | `make check-clocks-flat` |
+| Skew per domain | 80 ps | core_clk 37.8 ps and rx_clk 8.4 ps in the partition alone; cfg_clk 11.1 ps | `make check-clocks-port`, `make check-clocks-flat` |
+| core_clk skew over the hierarchy | 100 ps | 62.4 ps (top registers 532.3 to 577.2 ps, partition flops 542.4 to 594.7 ps) | `make check-clocks-flat` |
 | Port register clock spread | 5% of the period (47.1 ps) | partition 9.4 ps at SS; the top's `clocks` check passes | sign-off `clocks` |
-| Hold-buffer area | at most 8% per level | 3.18% partition; (clean-9) 6.48% top | `make check-hold` |
-| SLVT share | at most 32% per level | 8.11% partition; (clean-9) 6.97% top | `make check-slvt` |
+| Hold-buffer area | at most 8% per level | 3.18% partition; 5.88% top | `make check-hold` |
+| SLVT share | at most 32% per level | 8.11% partition; 7.06% top | `make check-slvt` |
 | Static IR drop, sign-off (memories at their Liberty power) | 1.2% partition, 1.8% top | partition 0.76% VSS, 0.52% VDD; top 1.23% VSS, 0.71% VDD | sign-off `ir` |
-| Static IR drop, supplement (memories at 1.5 and 0.6 mW) | 1.2% partition, 1.8% top | (clean-9) partition 0.74% VSS, 0.45% VDD; top 1.37% VSS, 0.73% VDD | `make check-ir` |
+| Static IR drop, supplement (memories at 1.5 and 0.6 mW) | 1.2% partition, 1.8% top | partition 0.76% VSS, 0.52% VDD; top 0.74% VSS, 0.58% VDD | `make check-ir` |
 | Slew and load | within limits | met at both levels | sign-off `electrical` |
 | DRC and LVS | clean | partition: router, deck and LVS clean; top: router and deck clean (0 markers), LVS passes | sign-off `routing`, `drc`, `lvs` |
-| Capture-mode timing, each capture group alone | met | (clean-9) partition alone and top on the models pass in both groups at SS and FF (lowest hold +5.8 ps, partition core group at FF); flat had not ended at the commit | `make check-capture` |
-| Scan shift through every chain | passes | (clean-9) partition: 4 chains pass (1,640 shift cycles); top not ended | `make scan-port scan-top` |
+| Capture-mode timing, each capture group alone | met | partition alone, top on the models and flat pass in both groups at SS and FF (lowest hold +5.1 ps, core group at FF in the partition and flat) | `make check-capture` |
+| Scan shift through every chain | passes | partition: 4 chains pass (1,640 shift cycles); top: 16 chains pass (3,265 shift cycles), and each capture pulse changes only its own group's flops | `make scan-port scan-top` |
 
-The hold-buffer tables by cause, from `make check-hold`: the partition of
-clean-10, the top of clean-9:
+The hold-buffer tables by cause, from `make check-hold` on clean-10:
 
-| Cause | fec_port (% of 8,699 um2, clean-10) | fec_top (clean-9) |
+| Cause | fec_port (% of 8,699 um2) | fec_top (% of 3,276 um2) |
 |---|---|---|
-| macro pin | 0.28 | 4.33 (elastic store memory data and address pins) |
-| scan shift | 1.83 | 1.53 |
-| domain crossing | 0.00 | 0.25 |
-| other | 1.08 | 0.37 |
-| total | 3.18 | 6.48 |
+| macro pin | 0.28 | 3.79 (elastic store memory data and address pins) |
+| scan shift | 1.83 | 1.56 |
+| domain crossing | 0.00 | 0.18 |
+| other | 1.08 | 0.35 |
+| total | 3.18 | 5.88 |
 
 ## RTL freeze
 
@@ -136,11 +141,6 @@ and the bit order of POS and CB TYPE.
 Each miss of the sign-off command stands in `signoff/pending` with its
 figure and cause, and the run records give the details. In short:
 
-- The own checks of the top that `make signoff` runs after
-  the top's sign-off (flat timing, clock insertion and skew over the
-  hierarchy, hold-buffer and SLVT shares of the top, the drop supplement,
-  the feed points, capture timing and `scan-top`) had not run on clean-10
-  at this commit; the table gives clean-9's figures for them, marked so.
 - The partition's first ECO round routes every net again, and its
   incremental global route sends some changed nets round crowded M4 rows
   (an rx FIFO clock leaf grew from 26 to 114 um). The fourth ECO round
@@ -148,7 +148,6 @@ figure and cause, and the run records give the details. In short:
 - The bench case `control_codes` runs only in the partition's sign-off
   bench, since the top's list already holds the command's limit of 12
   runs. The top's bench simulates the partitions from their RTL.
-- The hand-off views have not been written from clean-10.
 - Capture mode is no longer open: the capture clock gates of the commits
   after release 1.0 pulse either the core and cfg domains or the rx
   domains, and clean-7 and top-n4 meet capture timing at each level and flat.
@@ -177,14 +176,15 @@ figure and cause, and the run records give the details. In short:
 - The top's ECO rounds still repair hold on the parasitics of the round
   before, and the last round then routes every net again, so its repair
   does not see the final wires. Repair on sign-off's own extraction was
-  not built. In clean-9 flat functional hold is met by 5.8 ps at FF; the
-  flat check of clean-10 had not run at this commit.
+  not built. In clean-10 the top's sign-off hold is +7.1 ps at FF, and flat
+  hold (+5.1 ps at FF) is bound by a path inside the partition, the same
+  as in the partition's own sign-off.
 - In the hand-off Liberty models, the arcs of the reset inputs (`rst_n`,
   and `rx_rst_n` in the partition) relate to one of the several clocks
   that each input reaches, and the model writer picks a different one from
   run to run (clean-6 and top-n3 differ there and nowhere else). A chip's
   timing of those inputs should use the SDC and netlist views.
-- The partition synthesizes to 60,499 cells (clean-9 and clean-10) against the planned
+- The partition synthesizes to 60,499 cells (clean-10) against the planned
   26,000 (Design review, case T2).
 - The monolithic proof of the solver's pending flag stays undecided in
   `make mutant-proofs`; the split proof decides mutant 104.
