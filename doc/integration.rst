@@ -25,9 +25,8 @@ its memories and the top's M8 and M9 straps every 6.25 um (section Power).
 The outline, power, drop, hold-buffer and open-item figures below are
 clean-10's where they name it. Passages that name an older run give that
 run's figures: release 1.0 (run clean-6, whose layouts are those of clean-5
-and top-n3), capture-1 (rebuilt byte for byte by clean-7), top-n4, the top
-on clean-7's partition with the trunk on M6 and M7, and clean-9, the layouts
-before clean-10. A passage that names no run describes release 1.0. The
+and top-n3), capture-1 (rebuilt byte for byte by clean-7), and top-n4, the top
+on clean-7's partition with the trunk on M6 and M7. A passage that names no run describes release 1.0. The
 hand-off views were written from clean-10's layouts and name run clean-10 and
 commit 74f09e56bf55.
 
@@ -612,8 +611,7 @@ top's M6 straps land, and the top at its bumps.
 
 The worst point of the top on VSS is the elastic store memory of column 0 at
 the west end of the north strip, where each memory is taken at about 5.7 mW
-against the specification's 1.5 mW. On clean-9's grid, with M8 and M9 straps
-every 12.5 um, it read 2.63%.
+against the specification's 1.5 mW.
 
 As a supplement, ``make check-ir`` repeats the drop analysis with the
 memories at the specification's powers, on sign-off's power report of each
