@@ -45,7 +45,7 @@ mutant-proofs:
 
 # The project's own checks of function
 checks:
-	$(MAKE) -C tests/latency
+	$(MAKE) -C tests/latency all expect-fail
 	$(MAKE) -C tests/xcheck
 	$(MAKE) -C tests/formal all expect-fail
 

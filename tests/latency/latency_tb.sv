@@ -1,8 +1,13 @@
-// Latency and solver iteration bench of the port partition
+// Latency, solver iteration and port output bench of the port partition. The
+// words on out_data and the status pulses are compared with the pool's
+// expected blocks and status bytes. NUM_EVU is the partition's sizing
+// parameter; the Makefile builds the bench once for each value in its range.
 
 `timescale 1ps / 1fs
 
-module latency_tb;
+module latency_tb #(
+    parameter int NUM_EVU = 4
+);
 
   localparam real CORE_HALF_PERIOD = 470.588;
   localparam real RX_HALF_PERIOD_50G = 752.941;
@@ -35,7 +40,9 @@ module latency_tb;
   logic        stat_core_reset;
   logic        stat_rx_reset;
 
-  fec_port dut (
+  fec_port #(
+    .NUM_EVU (NUM_EVU)
+  ) dut (
     .rx_clk             (rx_clk),
     .rx_rst_n           (rx_rst_n),
     .rx_data            (rx_data),
@@ -70,6 +77,10 @@ module latency_tb;
   int    bypass_limit = 6;
   int    correct_limit = 76;
   string pool;
+  string blocks_path;
+  string status_path;
+  int    flip_block = -1;
+  int    flip_status = -1;
   int    rows_per_codeword;
   int    iterations_expected;
   real   rx_half_period;
@@ -103,6 +114,40 @@ module latency_tb;
     $fclose(file);
   endtask
 
+  // Expected output: 513b blocks (129 hex digits) and status bytes, one a line
+  localparam int BLOCK_BITS = 513;
+  localparam int BLOCKS_PER_CODEWORD = 10;
+
+  logic [515:0] expected_blocks [$];
+  logic [7:0]   expected_status [$];
+
+  task automatic read_expected(input string path, input bit wide);
+    int           file;
+    string        line;
+    logic [515:0] value;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR cannot open %s", path);
+      $display("LATENCY FAIL");
+      $finish;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "/" || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%h", value) != 1) begin
+        $display("ERROR %s: unparsed line %s", path, line);
+        $display("LATENCY FAIL");
+        $finish;
+      end
+      if (wide)
+        expected_blocks.push_back(value);
+      else
+        expected_status.push_back(value[7:0]);
+    end
+    $fclose(file);
+  endtask
+
   // Clocks
   always #(CORE_HALF_PERIOD) core_clk = ~core_clk;
   always #(5000) scan_clk = ~scan_clk;
@@ -120,6 +165,9 @@ module latency_tb;
     iterations_expected = (rate == 1) ? 30 : 14;
     void'($value$plusargs("iterations=%d", iterations_expected));
     rx_half_period = (rate == 1) ? RX_HALF_PERIOD_50G : RX_HALF_PERIOD_25G;
+    // Planted faults of the output check: one expected bit flipped
+    void'($value$plusargs("flip_block=%d", flip_block));
+    void'($value$plusargs("flip_status=%d", flip_status));
   end
 
   initial begin
@@ -144,8 +192,27 @@ module latency_tb;
       $display("LATENCY FAIL");
       $finish;
     end
-    $display("INFO %s: %0d codewords, rate %0s, %0s", pool, codewords,
-             rate == 1 ? "50G" : "25G", bypass != 0 ? "bypass" : "correcting");
+    if (!$value$plusargs("blocks=%s", blocks_path) || !$value$plusargs("status=%s", status_path)) begin
+      $display("ERROR no +blocks= or +status= given, the port outputs cannot be checked");
+      $display("LATENCY FAIL");
+      $finish;
+    end
+    read_expected(blocks_path, 1'b1);
+    read_expected(status_path, 1'b0);
+    if (expected_blocks.size() != codewords * BLOCKS_PER_CODEWORD
+        || expected_status.size() != codewords) begin
+      $display("ERROR %s holds %0d blocks and %s %0d status bytes, expected %0d and %0d",
+               blocks_path, expected_blocks.size(), status_path, expected_status.size(),
+               codewords * BLOCKS_PER_CODEWORD, codewords);
+      $display("LATENCY FAIL");
+      $finish;
+    end
+    if (flip_block >= 0 && flip_block < expected_blocks.size())
+      expected_blocks[flip_block][0] = ~expected_blocks[flip_block][0];
+    if (flip_status >= 0 && flip_status < expected_status.size())
+      expected_status[flip_status][7] = ~expected_status[flip_status][7];
+    $display("INFO %s: %0d codewords, rate %0s, %0s, NUM_EVU %0d", pool, codewords,
+             rate == 1 ? "50G" : "25G", bypass != 0 ? "bypass" : "correcting", NUM_EVU);
 
     cfg_rate = (rate == 1);
     cfg_bypass = (bypass != 0);
@@ -367,6 +434,72 @@ module latency_tb;
     busy_before = (busy === 1'b1);
   end
 
+  // Port outputs, sampled at the falling edge of core_clk. Blocks are packed
+  // onto out_data from bit 0 of the first word on, without gaps.
+  logic [1023:0] pack_bits = '0;
+  int            pack_count = 0;
+  int            blocks_out = 0;
+  int            words_out = 0;
+  int            block_misses = 0;
+  int            status_misses = 0;
+  int            status_seen = 0;
+
+  always @(negedge core_clk) begin
+    logic [512:0] block;
+    logic [7:0]   status;
+    logic [7:0]   wanted;
+
+    if (rst_n === 1'b1 && out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      if (errors < 10)
+        $display("ERROR out_valid is %b at edge %0d", out_valid, edge_count);
+      errors++;
+    end
+    if (out_valid === 1'b1) begin
+      words_out++;
+      pack_bits = pack_bits | ({960'b0, out_data} << pack_count);
+      pack_count += 64;
+      while (pack_count >= BLOCK_BITS) begin
+        block = pack_bits[512:0];
+        pack_bits = pack_bits >> BLOCK_BITS;
+        pack_count -= BLOCK_BITS;
+        if (blocks_out >= expected_blocks.size()) begin
+          if (errors < 10)
+            $display("ERROR block %0d on out_data beyond the %0d expected", blocks_out,
+                     expected_blocks.size());
+          errors++;
+        end else if (block !== expected_blocks[blocks_out][512:0]) begin
+          if (block_misses < 10)
+            $display("ERROR codeword %0d block %0d: out_data gives %h, expected %h",
+                     blocks_out / BLOCKS_PER_CODEWORD, blocks_out % BLOCKS_PER_CODEWORD,
+                     block, expected_blocks[blocks_out][512:0]);
+          block_misses++;
+          errors++;
+        end
+        blocks_out++;
+      end
+    end
+
+    if (stat_valid === 1'b1) begin
+      status = {stat_nonzero, stat_corrected, stat_uncorrectable, 1'b0, stat_symbols};
+      if (status_seen >= expected_status.size()) begin
+        wanted = 'x;
+      end else if (bypass != 0) begin
+        // In bypass only the nonzero flag applies; the other fields stay 0
+        wanted = {expected_status[status_seen][7], 7'd0};
+      end else begin
+        wanted = expected_status[status_seen];
+      end
+      if (status !== wanted) begin
+        if (status_misses < 10)
+          $display("ERROR codeword %0d status: ports give %h, expected %h",
+                   status_seen, status, wanted);
+        status_misses++;
+        errors++;
+      end
+      status_seen++;
+    end
+  end
+
   // Drain and report
   initial begin
     longint quiet;
@@ -398,7 +531,17 @@ module latency_tb;
       errors++;
     end
 
+    if (blocks_out != expected_blocks.size() || pack_count != 0) begin
+      $display("ERROR %0d blocks and %0d further bits on out_data, expected %0d blocks",
+               blocks_out, pack_count, expected_blocks.size());
+      errors++;
+    end
+
     $display("FIGURE codewords %0d", codewords);
+    $display("FIGURE out_words %0d", words_out);
+    $display("FIGURE out_blocks %0d", blocks_out);
+    $display("FIGURE out_block_misses %0d", block_misses);
+    $display("FIGURE status_misses %0d", status_misses);
     if (bypass != 0) begin
       $display("FIGURE bypass_latency_min %0d", bypass_min);
       $display("FIGURE bypass_latency_max %0d", bypass_max);

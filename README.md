@@ -67,9 +67,10 @@ both levels and the own checks of `make signoff`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Payload throughput, 8 ports at 50G | at least 400 Gb/s | 400.0 Gb/s, every codeword intact | bench `test=workload`, sign-off of both levels |
-| Bypass latency, FIFO read to corrected-data register | at most 6 cycles | 5 | `make -C tests/latency` |
-| Correcting latency, last row to first corrected row | at most 76 cycles | 70 at 50G, 38 at 25G | `make -C tests/latency` |
+| Bypass latency, FIFO read to corrected-data register | at most 6 cycles | 5 at each `NUM_EVU` from 4 to 8 | `make -C tests/latency` |
+| Correcting latency, last row to first corrected row | at most 76 cycles | 70 at 50G, 38 at 25G, at each `NUM_EVU` from 4 to 8 | `make -C tests/latency` |
 | Solver iteration | 2 cycles | 2 | `make -C tests/latency` |
+| Partition outputs at each `NUM_EVU` in the range 4 to 8 (the layouts are built at 4) | the pool's expected blocks and status | all 640 blocks and 64 status pulses of each pool match at each value, both rates, correcting and bypass | `make -C tests/latency` |
 | No control output unknown after reset | none | none | `make -C tests/xcheck` |
 | Input FIFO reset isolation | proved | proved by k-induction at the specified reset lengths (21 s) | `make -C tests/formal` |
 | 513b control rows to ITU-T G.709 Annex B | every type at every position | bench case `control_codes` passes at RTL and at gate level | partition sign-off `bench`, `gatesim` |
@@ -202,7 +203,7 @@ figure and cause, and the run records give the details. In short:
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | The top-level testbench, and our models of the two SRAM macros |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Case pools, unit benches, the latency bench, the four-state run, the formal check and the scan shift simulation |
+| `tests/` | Case pools, unit benches, the latency and port output bench, the four-state run, the formal check and the scan shift simulation |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings, our own OpenROAD stages (`flow/scripts/`) and layout checks (`flow/checks/`) |
 | `signoff/` | Sign-off configuration, locked limits, bump feed points and open items |
@@ -249,11 +250,12 @@ removed by hand.
     make ci
 
 It runs the model's self-check and a regeneration check of the case pools, the
-sign-off bench, coverage and mutant checks, the latency and four-state checks,
-the input FIFO's proof and its planted fault, the partition through global
-placement with its constraint, floorplan (with the top die's aspect ratio and
-its fault run) and scan chain checks, and `signoff run --early` on the placed
-partition and on the top's netlist. `.ci/run` checks the tools and calls it.
+sign-off bench, coverage and mutant checks, the partition's latency and port
+output bench at each `NUM_EVU` from 4 to 8 with its six planted faults, the
+four-state check, the input FIFO's proof and its planted fault, the partition
+through global placement with its constraint, floorplan (with the top die's
+aspect ratio and its fault run) and scan chain checks, and `signoff run
+--early` on the placed partition and on the top's netlist. `.ci/run` checks the tools and calls it.
 
 ## Tools
 
@@ -264,7 +266,10 @@ pictures. Sign-off is
 the installed `signoff` command, which judges the function, logic, timing,
 layout and decks of each level; the project does not copy or wrap it. Our own
 scripts cover what it does not measure: the scan shift simulation, the
-four-state reset run, flat timing over the hierarchy, capture-mode timing,
+partition's outputs at the values of `NUM_EVU` other than 4 (sign-off's bench
+and mutant draw elaborate the top, whose partitions take the default of 4,
+so the direct root assignment that `chien_forney` has at 8 is in no design
+that they run), the four-state reset run, flat timing over the hierarchy, capture-mode timing,
 clock insertion and skew by domain, utilization, SLVT share, hold-buffer area
 by cause and the hand-off views' read-back. Our own static drop analysis
 at the specification's memory powers (`make check-ir`) is a supplement to
